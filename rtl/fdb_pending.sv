@@ -165,20 +165,32 @@ module fdb_pending #(
   assign check_key    = hsh_check;
 
   // Pick free entries
-  logic [4:0] sweep_index;
+  // A request takes the lowest free entry and an expiry sweep the highest. Each pick is formed one-hot from a
+  // prefix of busy bits, a few gates deep, and the index is encoded from it. With every entry busy both picks
+  // are entry 0, as the index was before. A serial priority chain here was 33 levels deep to the entries'
+  // clock-gate enables and missed setup by 0.96 ns once the gates were clocked early by the tree.
+  logic [DEPTH-1:0] alloc_pick;
+  logic [DEPTH-1:0] sweep_pick;
+  logic [4:0]       sweep_index;
 
   always_comb begin
-    alloc_index = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (!busy[e]) begin
-        alloc_index = 5'(e);
+    for (int e = 0; e < DEPTH; e++) begin
+      alloc_pick[e] = ~busy[e];
+      sweep_pick[e] = ~busy[e];
+      for (int f = 0; f < e; f++) begin
+        alloc_pick[e] = alloc_pick[e] & busy[f];
+      end
+      for (int f = e + 1; f < DEPTH; f++) begin
+        sweep_pick[e] = sweep_pick[e] & busy[f];
       end
     end
+    alloc_pick[0] = alloc_pick[0] | (&busy);
+    sweep_pick[0] = sweep_pick[0] | (&busy);
+    alloc_index = '0;
     sweep_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (!busy[e]) begin
-        sweep_index = 5'(e);
-      end
+      alloc_index = alloc_index | (alloc_pick[e] ? 5'(e) : 5'd0);
+      sweep_index = sweep_index | (sweep_pick[e] ? 5'(e) : 5'd0);
     end
   end
 
@@ -194,13 +206,13 @@ module fdb_pending #(
         for (int b = 0; b < DEPTH; b++) begin
           if (a >= b) begin
             order_q[a][b] <= 1'b0;
-          end else if (alloc_hsh && alloc_index == 5'(a)) begin
+          end else if (alloc_hsh && alloc_pick[a]) begin
             order_q[a][b] <= 1'b1;
-          end else if (alloc_hsh && alloc_index == 5'(b)) begin
+          end else if (alloc_hsh && alloc_pick[b]) begin
             order_q[a][b] <= 1'b0;
-          end else if (expiry_alloc && sweep_index == 5'(a)) begin
+          end else if (expiry_alloc && sweep_pick[a]) begin
             order_q[a][b] <= 1'b1;
-          end else if (expiry_alloc && sweep_index == 5'(b)) begin
+          end else if (expiry_alloc && sweep_pick[b]) begin
             order_q[a][b] <= 1'b0;
           end
         end
@@ -600,8 +612,8 @@ module fdb_pending #(
     logic       zero_q;
     logic       raw_q;
 
-    assign take_hsh    = alloc_hsh & (alloc_index == 5'(e));
-    assign take_sweep  = expiry_alloc & (sweep_index == 5'(e));
+    assign take_hsh    = alloc_hsh & alloc_pick[e];
+    assign take_sweep  = expiry_alloc & sweep_pick[e];
     assign resolve     = apply[e];
     assign mirror_late = issuing & (cand_index_q == rq_mirror_index);
     assign issue       = issuing & cand_pick_q[e];
