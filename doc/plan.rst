@@ -557,12 +557,29 @@ every three cycles and a gate would put their clock later than the macros' clock
 Floorplan
 =========
 
-The core is 2,820 x 1,760 um. It holds 1.98 mm2 of macros (12 ways of 784.48 x 191.34 um make 1.80 mm2, and 2 age
-macros of 402.61 x 219.77 um make 0.18 mm2) and an estimated 0.60 mm2 of cells (about 30,000). At 52% utilization
-that needs (1.98 + 0.60) / 0.52 = 4.96 mm2, which at 1.6:1 is 2,818 x 1,761 um. The outline is derived again from
-the measured cell area at RTL freeze. In the layout the height is a whole number of 3.78 um cell rows and the
-macros are snapped to rows and sites, so the edges below move by up to one row. Coordinates are from the core's
-southwest corner.
+The outline was first sized from an estimate, 2,820 x 1,760 um: 1.98 mm2 of macros (12 ways of 784.48 x 191.34 um
+make 1.80 mm2, and 2 age macros of 402.61 x 219.77 um make 0.18 mm2) and about 0.60 mm2 of cells, at 52%
+utilization and 1.6:1. It is now derived from the measured cell area of the RTL at freeze, after the clock trees
+and their repair (run cts-d19 in ``runs/runs.csv``, commit 01f1e21 RTL, the last layout before the outline
+changed):
+
+.. list-table:: Outline from the measured cell area
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Cell area after the trees and repair (47,630 cells, without the 14 macros)
+     - 2,823,151 - 1,978,192 = 844,959 um2 = 0.845 mm2
+   * - Macro area
+     - 1.978 mm2
+   * - Core area at 52% utilization
+     - (0.845 + 1.978) / 0.52 = 5.429 mm2
+   * - Width and height at 1.6:1
+     - sqrt(5.429 x 1.6) = 2.947 mm by 5.429 / 2.947 = 1.842 mm
+   * - As built, on whole sites (0.48 um) and rows (3.78 um)
+     - 2,947.2 um (6,140 sites) x 1,840.86 um (487 rows), 5.425 mm2, 1.60:1
+
+Coordinates are from the core's southwest corner; macros are snapped to rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -572,27 +589,34 @@ southwest corner.
      - y (um)
      - Contents
    * - West column
-     - 0 to 350
-     - 0 to 1,760
-     - IN, HSH, channel mouth registers. Host node and clock entry at the south
+     - 0 to 300
+     - 0 to 1,840.9
+     - Request pins and the host node; the channel mouths open here. Clock entry at the south
    * - Strip A
-     - 350 to 2,820
-     - 1,257 to 1,760
-     - Upper row of 3 ways of table A at R0 (pins down), channel A, lower row of 3 ways at MX (pins up)
+     - 300 to 2,894.1
+     - 1,334.3 to 1,839.4
+     - Upper row of 3 ways of table A at R0 (pins down), channel A (122.4 um), lower row of 3 ways at MX (pins up)
    * - Middle band
-     - 350 to 2,820
-     - 503 to 1,257
-     - Pending queue and SEL at the west, output queue and OUT at the east edge. Table A's age macro is placed
-       below strip A with its pins down, and table B's above strip B with its pins up
+     - 300 to 2,947.2
+     - 505.1 to 1,334.3
+     - Pending queue, HSH and SEL, output queue and OUT. Both age macros at the east end (x 2,520 to 2,922.6):
+       table A's below strip A with its pins down, table B's above strip B with its pins up
    * - Strip B
-     - 350 to 2,820
-     - 0 to 503
+     - 300 to 2,894.1
+     - 0 to 505.1
      - The same arrangement for table B
 
-A strip is 2 x 191.34 + 120 = 502.7 um tall, with a 120 um channel between its rows. A row of 3 ways 40 um apart is
-3 x 784.48 + 2 x 40 = 2,433.4 um long, which leaves 36.6 um at the east edge of the 2,470 um strip. The channels open
-into the west column. Each table's compare sits in its own channel beside its capture registers, so only a hit
-summary of about 50 bits leaves the channel instead of 384 read bits.
+A strip is 2 x 191.34 + 122.4 = 505.1 um tall. A row of 3 ways 120.3 um apart is 3 x 784.48 + 2 x 120.3 = 2,594.1
+um long, which leaves 53.1 um at the east edge. The gaps and the strips east of the last way keep no cell rows:
+they carry the routes between the middle band and the channels. The channels also open into the west column. Each
+table's compare sits in its own channel beside its capture registers, so only a hit summary of about 50 bits
+leaves the channel instead of 384 read bits.
+
+The first floorplan had 40 um gaps, a 350 um west column and the age macros near the middle of the band (x 1,000).
+Global routing overflowed there (21,007 at one round on the tree database of commit 01f1e21): wires between the
+band and the channels crossed the inner rows of ways, over macros that block Metal1 to Metal4, and wires along
+the band crossed the age macros on Metal5 alone. With the gaps at 120 um and the age macros at the east end the
+placed database routes globally with no overflow. ``runs/floorplan_routing.rst`` has the maps and the variants.
 
 Request pins are on the west edge at the height of the middle band and result pins on the east edge. Ring, scan and
 reset pins are on the south edge within the west column, and the ``clk_core`` pin is at the southwest corner.
@@ -603,7 +627,7 @@ Clocking
 
 A buffered ``clk_core`` trunk on Metal4 and Metal5, with double width and double spacing, runs from the pin to the
 middle band and along it. An H-tree from its midpoint reaches four taps, one in each half of each channel, through
-the 40 um gaps between ways. Further taps serve the west column, the queue and the east edge. The tree builder
+the 120 um gaps between ways. Further taps serve the west column, the queue and the east edge. The tree builder
 makes the leaves below the taps with a fanout of 8.
 
 .. list-table:: Clock budgets at the slow corner

@@ -24,14 +24,14 @@ SYNTH_DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Floorplan, in um from the core's lower left corner
-CORE_WIDTH       := 2820.0
-CORE_ROWS        := 466
+CORE_WIDTH       := 2947.2
+CORE_ROWS        := 487
 DIE_MARGIN_X     := 10.08
 DIE_MARGIN_Y     := 11.34
-WEST_COLUMN      := 350.0
-WAY_GAP          := 40.0
+WEST_COLUMN      := 300.0
+WAY_GAP          := 120.0
 CHANNEL_HEIGHT   := 120.0
-AGE_X            := 1000.0
+AGE_X            := 2520.0
 MACRO_HALO       := 5.0
 MOUTH_OUTSIDE    := 20.0
 MOUTH_INSIDE     := 40.0

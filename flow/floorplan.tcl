@@ -144,7 +144,7 @@ foreach inst [concat $ways $ages] {
 }
 
 # Rows outside the macros and their halos
-# The 40 um gaps between ways and the strip east of the last way keep no rows. They carry routes into the
+# The gaps between ways and the strips east of the last way and of the age macros keep no rows. They carry routes into the
 # channels, and a cell there would sit far from its logic.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width $gap
 
