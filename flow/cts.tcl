@@ -239,10 +239,12 @@ tee -append -file $reports/summary_before_repair.rpt {report_tns -max}
 tee -append -file $reports/summary_before_repair.rpt {report_wns -min}
 tee -append -file $reports/summary_before_repair.rpt {report_tns -min}
 
-# Repair setup on the worst paths only
-# The RTL still misses by many levels of logic, so repair is bounded in passes and leaves the rest to it.
-repair_timing -setup -repair_tns 0 -max_passes $::env(SETUP_REPAIR_PASSES) -setup_margin 0.0 \
-  -max_utilization 70 -max_buffer_percent 5 -skip_last_gasp
+# Repair setup
+# The rebuffer chains that placement's last repair left are removed first (see place.tcl).
+puts "FLOW rebuffer chain cells removed: [remove_rebuffer_chains]"
+estimate_parasitics -placement
+repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES) -setup_margin 0.0 -max_utilization 70 \
+  -max_buffer_percent 5
 
 # Delay each SRAM input bus at its root
 # The SRAM hold time is about 1 ns at the slow corner. Each bus bit leaves a channel-mouth register and

@@ -87,8 +87,19 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Repair setup at the slow corner
-# The test inputs stay held, as in func. The margin is left for the clock tree and routing. The single-load
-# rebuffer chains that the repair leaves are kept, since here they drive the long wires between the macro rows.
+# The test inputs stay held, as in func. The margin is left for the clock tree and routing.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_utilization 75
+report_worst_slack -max -digits 3
+
+# Remove the rebuffer chains and repair again
+# The first repair strung 45 rebuffer cells in series beside one HSH key register (-0.65 ns placed). With the
+# chains removed and slew and setup repaired again, the same placement read +0.10 ns before legalizing.
+puts "FLOW rebuffer chain cells removed: [remove_rebuffer_chains]"
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_utilization 75
 report_worst_slack -max -digits 3
@@ -96,7 +107,12 @@ report_worst_slack -max -digits 3
 # Join new cells to the supply nets
 global_connect
 
-# Legalize
+# Legalize, then repair what legalizing lost on the legal placement
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.05 -max_utilization 75
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

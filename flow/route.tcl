@@ -21,6 +21,57 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Antenna diodes at the SRAMs
+# The SRAMs' abstracts carry no antenna areas, so the router's antenna check sees neither the gate behind an
+# SRAM input pin nor the driver's diffusion behind an SRAM output. A diode goes beside every SRAM input pin
+# and beside every cell input that an SRAM output drives. Clock pins and tied pins get none: the clock
+# nets keep their tree's load, and a tie net is a short Metal1 and Metal2 stub beside its pin.
+proc add_diode {block master net x y name} {
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $block $diode_master $net $x $y sram_diode_$diodes
+      incr diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $block $diode_master $net $x $y sram_diode_$diodes
+          incr diodes
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "FLOW antenna diodes at the SRAMs: $diodes"
+
 # Route globally
 tee -variable groute_log [list global_route -guide_file $reports/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]

@@ -41,3 +41,44 @@ proc set_rc {} {
   global platform
   source $platform/setRC.tcl
 }
+
+# Rebuffer chains
+# repair_timing can string buf_1 "rebuffer" cells in series on a side path and then fail on it. One chain of
+# 45 such cells, all within 25 um of the register it fed, added 5.3 ns to a placed path. Every rebuffer cell
+# that drives another rebuffer cell or is driven by one is listed here, so that the caller can remove the
+# chains and repair again.
+proc rebuffer_chain_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set chained 0
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Remove the rebuffer chains, and return how many cells went
+# remove_buffers with no argument would strip every buffer, the clock tree too, so it is called only with names.
+proc remove_rebuffer_chains {} {
+  set names [rebuffer_chain_cells]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
