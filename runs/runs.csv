@@ -20,3 +20,6 @@ place-13,place,-1.80,-635.36,-0.58,0.0992,,2826250,57,50343,place_timing.rst,pla
 route-1,route,,,,28789,,,,,route_first.rst,global route overflows at every layer adjustment tried; the flow stops before detailed routing
 signoff-1,signoff,,,,,,903005,58,50193,signoff_first.rst,whole run on the tree database: 13 checks pass; routing and every check that needs a routed layout open
 place-d19,place,-0.22,-0.50,-0.57,0.0994,,2725135,55,43802,size_pending_depth.rst,PENDING_DEPTH 19; 29875 logic cells; bench passes; mutants 27 of 30 and 16 of 20
+cts-d19,cts,-0.96,-60.62,0.00,21007,,2823151,57,47644,floorplan_routing.rst,commit 01f1e21 RTL on the first floorplan; clock-gate enables of the queue 33 levels deep; global route overflow 21007 after one round; cell area 844959 um2 sets the outline
+place-v2,place,-0.56,-8.98,,4108,,,,,floorplan_routing.rst,re-derived outline with 120 um gaps and the age macros at the east end; overflow after one round on the placed database; 0 after 13 rounds
+place-f2,place,0.00,0.00,-0.56,,,2719761,50,,floorplan_routing.rst,commit 27d0e34: one-hot queue picks and rebuffer chains removed; 142 chain cells removed
