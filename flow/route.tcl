@@ -111,8 +111,8 @@ global_connect
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
 write_db $reports/$::env(DESIGN)_route.odb
 
 # Antenna and router markers
