@@ -482,11 +482,10 @@ module fdb_select #(
   logic        age_a;
   logic [8:0]  age_addr_a;
   logic [5:0]  age_ways_a;
-  logic [1:0]  age_value_a;
+  logic [1:0]  age_value;
   logic        age_b;
   logic [8:0]  age_addr_b;
   logic [5:0]  age_ways_b;
-  logic [1:0]  age_value_b;
   logic        done;
   logic        result_load;
   logic        result_found;
@@ -542,11 +541,10 @@ module fdb_select #(
     age_a               = 1'b0;
     age_addr_a          = sel_bucket_a;
     age_ways_a          = '0;
-    age_value_a         = 2'b00;
+    age_value           = 2'b00;
     age_b               = 1'b0;
     age_addr_b          = sel_bucket_b;
     age_ways_b          = '0;
-    age_value_b         = 2'b00;
     done                = 1'b0;
     result_load         = 1'b0;
     result_found        = 1'b0;
@@ -591,8 +589,7 @@ module fdb_select #(
               age_b      = found_side;
               age_ways_a = way_bit(found_way);
               age_ways_b = way_bit(found_way);
-              age_value_a = 2'b01;
-              age_value_b = 2'b01;
+              age_value   = 2'b01;
             end
           end else if (learn_enabled && !place_full) begin
             // Learn into the emptier bucket
@@ -609,8 +606,7 @@ module fdb_select #(
             age_b       = place_side;
             age_ways_a  = way_bit(place_way);
             age_ways_b  = way_bit(place_way);
-            age_value_a = 2'b01;
-            age_value_b = 2'b01;
+            age_value   = 2'b01;
           end else begin
             res_release = 1'b1;
           end
@@ -737,11 +733,9 @@ module fdb_select #(
         age_ways_a  = sel_mask_a;
         age_ways_b  = sel_mask_b;
         if (host_kind == HK_WRITE) begin
-          age_value_a = {1'b0, raw_age};
-          age_value_b = {1'b0, raw_age};
+          age_value   = {1'b0, raw_age};
         end else if (host_kind == HK_INSERT) begin
-          age_value_a = {1'b0, ~host_static};
-          age_value_b = {1'b0, ~host_static};
+          age_value   = {1'b0, ~host_static};
         end
       end
 
@@ -803,13 +797,17 @@ module fdb_select #(
   always_ff @(posedge clk) begin
     age_bucket_a <= age_addr_a;
     age_mask_a   <= age_ways_a;
-    age_code_a   <= age_value_a;
+    age_code_a   <= age_value;
     age_bucket_b <= age_addr_b;
     age_mask_b   <= age_ways_b;
-    age_code_b   <= age_value_b;
     age_swept_a  <= age_addr_a == form_bucket;
     age_swept_b  <= age_addr_b == form_bucket;
   end
+
+  // Every operation writes one age code to whichever table it ages, so the two tables share one code
+  // register. Synthesis merged a second copy into the first, which left the copy without a partner in the
+  // comparison of the layout with the RTL.
+  assign age_code_b = age_code_a;
 
   // Hold the host write target. A raw write is known from its acceptance, so the
   // sweep already leaves its way out while the write passes HSH. Each target bucket
