@@ -17,7 +17,7 @@ PIN      := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PIN) openroad -no_init -exit
 YOSYS    := $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test \
   bench mutants ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -115,6 +115,7 @@ export FILL_CELLS SIGNAL_LAYERS ROUTE_CONGESTION_ITERATIONS
 SCAN_VARS  := SIGNAL_LAYERS
 CTS_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_REPAIR_PASSES HOLD_DELAY_CELL HOLD_DELAY_ROUNDS HOLD_DELAY_TARGET HOLD_MARGIN
 ROUTE_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS FILL_CELLS
+FIX_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS
 FINAL      := $(BUILD)/finish/$(DESIGN)_final
 
 # Scan chains stitched by location
@@ -139,9 +140,16 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/done
 
+# Timing and antenna repair on the routed layout
+$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(TCL_COMMON) $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
+$(BUILD)/fix/done: $(BUILD)/fix/inputs.sha
+	$(call run_stage,fix,$(OPENROAD) $(FLOW_DIR)/fix.tcl)
+
+fix: $(BUILD)/fix/done
+
 # Final database, DEF, netlist, parasitics and GDS
 $(eval $(call stage_inputs,finish,$(FLOW_DIR)/finish.tcl $(FLOW_DIR)/report.tcl scripts/stream_gds.py $(TCL_COMMON) \
-  $(FUNC_SDC),$(BUILD)/route/done,))
+  $(FUNC_SDC),$(BUILD)/fix/done,))
 $(BUILD)/finish/done: $(BUILD)/finish/inputs.sha
 	$(call run_stage,finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 	$(PIN) $(PYTHON) scripts/stream_gds.py $(FINAL).def $(FINAL).gds $(BUILD)/finish/run > $(BUILD)/finish/gds.log 2>&1 \

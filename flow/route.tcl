@@ -10,6 +10,7 @@ read_constraints
 set_rc
 
 set block [ord::get_db_block]
+puts "FLOW fixed standard cells released: [release_fixed_cells]"
 set reports $::env(STAGE_DIR)
 
 # Layers and capacity
@@ -99,6 +100,34 @@ tee -file $reports/summary_groute.rpt {report_wns -max}
 tee -append -file $reports/summary_groute.rpt {report_tns -max}
 tee -append -file $reports/summary_groute.rpt {report_wns -min}
 tee -append -file $reports/summary_groute.rpt {report_tns -min}
+
+# Repair at global route
+# The wires between the middle band and the channels detour around the ways. The placement estimate read them
+# short: setup was -0.08 ns after the tree and -1.96 ns once routed and extracted (commit 94479ed flow), with
+# weak gates driving up to 0.24 pF. Here the repair sees the detours and can still rebuffer. Each repair is
+# legalized and its nets routed again incrementally.
+proc reroute_changes {} {
+  global_route -start_incremental
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+reroute_changes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -max_buffer_percent 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+reroute_changes
+estimate_parasitics -global_routing
+tee -file $reports/summary_groute_repaired.rpt {report_wns -max}
+tee -append -file $reports/summary_groute_repaired.rpt {report_tns -max}
+tee -append -file $reports/summary_groute_repaired.rpt {report_wns -min}
+tee -append -file $reports/summary_groute_repaired.rpt {report_tns -min}
+write_db $reports/$::env(DESIGN)_groute_repaired.odb
 
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -82,3 +82,18 @@ proc remove_rebuffer_chains {} {
   }
   return [llength $names]
 }
+
+# Release the capture registers
+# Placement fixes the SRAM capture registers beside their pins (FIRM) so that global placement keeps them
+# there. Repair after routing may resize them, and the legalizer moves no FIRM cell, so a wider register
+# would overlap its neighbours. Standard cells are released to PLACED once the layout is routed.
+proc release_fixed_cells {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  return $released
+}

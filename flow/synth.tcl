@@ -32,12 +32,15 @@ set mouth_registers {c:*u_table_?.adr_* c:*u_table_?.rd_key* c:*u_table_?.cmp_ke
 setattr -set keep 1 {*}$mouth_registers
 
 # Synthesize flat
-synth -top $::env(DESIGN) -flatten -run :fine
+# State machines keep the RTL's encoding (-nofsm): sign-off's comparison of the layout with the RTL could not
+# match u_aging.state_q once Yosys had recoded it, and left 345 registers unproved.
+synth -top $::env(DESIGN) -flatten -nofsm -run :fine
 setattr -set keep 1 {*}$mouth_registers
-synth -top $::env(DESIGN) -flatten -run fine:
+synth -top $::env(DESIGN) -flatten -nofsm -run fine:
 opt_clean -purge
 
-# Name registers after the signals they hold
+# Name registers after the signals they hold, bit by bit
+splitnets
 yosys rename -wire {t:$_*DFF*}
 
 # Map flip-flops to the kit's reset flops, which have scan twins
