@@ -103,7 +103,7 @@ HOLD_DELAY_CELL         ?= sg13g2_dlygate4sd3_1
 HOLD_DELAY_ROUNDS       ?= 4
 HOLD_DELAY_TARGET       ?= 0.05
 HOLD_MARGIN             ?= 0.05
-ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.1
 ROUTE_CONGESTION_ITERATIONS ?= 30
 FILL_CELLS              ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CORNERS                 ?= slow typ fast
@@ -141,7 +141,7 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/done
 
 # Timing and antenna repair on the routed layout
-$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(TCL_COMMON) $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
+$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(TCL_COMMON) $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
 $(BUILD)/fix/done: $(BUILD)/fix/inputs.sha
 	$(call run_stage,fix,$(OPENROAD) $(FLOW_DIR)/fix.tcl)
 

@@ -856,3 +856,35 @@ and 7, and the last three to the rules under `Resets`_.
      - ``ring_response_reset``
      - ``handshake``
      - model-response-no-reset
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d646b4e. The layout, the sign-off run and every later commit use the files under
+``rtl/`` as they are there. The changes that the first full pass called for, each with the report behind it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 5209ce1, cd2cec5
+     - The next write-slot operation chosen a cycle ahead; the expiry, clear and hash paths precomputed a cycle
+       early; SEL's resolution applied a cycle later
+     - Placed setup at the slow corner, -14.61 ns at the first placement (``runs/place_timing.rst``)
+   * - 01f1e21
+     - ``PENDING_DEPTH`` 19
+     - The depth nearest 30,000 logic cells (``runs/size_pending_depth.rst``)
+   * - e7bcb4d
+     - Free queue entries picked one-hot from prefixes of the busy bits
+     - After the clock tree, the serial priority chain to the entries' clock-gate enables missed setup by
+       0.96 ns (run cts-d19 in ``runs/runs.csv``); -0.08 ns after the change (run cts-f2)
+   * - d646b4e
+     - One age code register serves both tables
+     - Both copies always held the same code. Synthesis merged them, and sign-off's comparison of the layout
+       with the RTL (``rtl``) found no partner for the copy and left 6 registers that it feeds unproved
+
+At the freeze the bench passes all 12 runs, covers 99.6% of lines and 99.0% of branches, and catches 27 of 30
+mutants over all modules and 17 of 20 in control logic (``signoff run signoff/fdb.toml --only
+lock,design,bench,coverage,mutants`` on the files of commit d646b4e).

@@ -36,14 +36,30 @@ proc summary {file} {
   tee -append -file $file {report_wns -min}
   tee -append -file $file {report_tns -min}
 }
-extract $reports/before.spef
+# The routed layout is extracted in a session of its own (see extract.tcl)
+set ::env(EXTRACT_DB) $::env(BUILD)/route/$::env(DESIGN)_route.odb
+set ::env(EXTRACT_SPEF) $reports/before.spef
+exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $reports/extract_before.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/before.spef
+}
 summary $reports/summary_before.rpt
 
 # Snapshot of every instance, to find what the repair adds, resizes or moves
+# A cell counts as changed when its master, place, orientation or any pin's net differs: pin swaps change
+# the nets on a cell that does not move.
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
 proc snapshot {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set state [$inst getName] [cell_state $inst]
   }
   return $state
 }
@@ -77,7 +93,7 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -100,7 +116,7 @@ dict for {name net} $touched {
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     incr changed
   }
 }

@@ -23,3 +23,4 @@ place-d19,place,-0.22,-0.50,-0.57,0.0994,,2725135,55,43802,size_pending_depth.rs
 cts-d19,cts,-0.96,-60.62,0.00,21007,,2823151,57,47644,floorplan_routing.rst,commit 01f1e21 RTL on the first floorplan; clock-gate enables of the queue 33 levels deep; global route overflow 21007 after one round; cell area 844959 um2 sets the outline
 place-v2,place,-0.56,-8.98,,4108,,,,,floorplan_routing.rst,re-derived outline with 120 um gaps and the age macros at the east end; overflow after one round on the placed database; 0 after 13 rounds
 place-f2,place,0.00,0.00,-0.56,,,2719761,50,,floorplan_routing.rst,commit 27d0e34: one-hot queue picks and rebuffer chains removed; 142 chain cells removed
+cts-f2,cts,-0.08,-0.08,0.00,,,2815777,52,47479,floorplan_routing.rst,commit 27d0e34 flow on commit e7bcb4d RTL; 52 rebuffer chain cells removed before repair; 312 SRAM bus delay cells
