@@ -157,7 +157,14 @@ $(BUILD)/finish/done: $(BUILD)/finish/inputs.sha
 	@grep '^FLOW' $(BUILD)/finish/gds.log
 	@python3 scripts/timing_summary.py $(BUILD)/finish/timing.rpt | tee $(BUILD)/finish/timing_summary.txt
 
-finish: $(BUILD)/finish/done
+finish: $(BUILD)/finish/done doc/images/$(DESIGN)_routed.png
+
+# Picture of the final layout for the README, reduced like the placed one
+doc/images/$(DESIGN)_routed.png: $(BUILD)/finish/done scripts/layout_picture.tcl
+	FINAL=$(FINAL) OUT=$(BUILD)/finish/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl \
+	  > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+	convert $(BUILD)/finish/$(DESIGN)_routed.png -resize 800x -colors 32 PNG8:$@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; rm -f $@; exit 1; }
 
 # The project's own sign-off checks on the final layout
 # Each writes its figures to $(BUILD)/own/NAME.txt and fails on a miss. A miss listed in signoff/pending

@@ -82,11 +82,23 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize
-# Unchanged cells are not locked: with them locked the legalizer left 54 resized cells overlapping their
-# neighbours (DPL-0005), so it may move a few cells beside the new and resized ones.
+# Legalize the new and changed cells only
+# Unchanged cells are locked, so that the legalizer moves no clock buffer or register whose nets would have
+# to be routed again: moving them left 111 clock nets open. The capture registers were released above, so a
+# resized one can move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 global_connect
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 
 # Route again the nets of every added, resized or moved cell

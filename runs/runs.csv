@@ -24,3 +24,6 @@ cts-d19,cts,-0.96,-60.62,0.00,21007,,2823151,57,47644,floorplan_routing.rst,comm
 place-v2,place,-0.56,-8.98,,4108,,,,,floorplan_routing.rst,re-derived outline with 120 um gaps and the age macros at the east end; overflow after one round on the placed database; 0 after 13 rounds
 place-f2,place,0.00,0.00,-0.56,,,2719761,50,,floorplan_routing.rst,commit 27d0e34: one-hot queue picks and rebuffer chains removed; 142 chain cells removed
 cts-f2,cts,-0.08,-0.08,0.00,,,2815777,52,47479,floorplan_routing.rst,commit 27d0e34 flow on commit e7bcb4d RTL; 52 rebuffer chain cells removed before repair; 312 SRAM bus delay cells
+route-f2,route,-1.96,-88.74,-0.14,0,0,,,,route_full.rst,commit 94479ed flow on commit e7bcb4d RTL; 1796 SRAM antenna diodes; detailed route 53 min to 0 markers; 58 antenna nets; timing extracted in the same session
+fix-f2,fix,-0.69,-3.64,0.00,,0,,52,50026,route_full.rst,fix stage of commit 3a0d3ad on route-f2: -0.84 ns before (separate extraction); 1022 cells added or changed; 2233 nets routed again; 3 antenna rounds leave 1 net
+signoff-f2,signoff,-1.145,-35.36,,,,,52,,signoff_f2.rst,whole signoff run on the final layout of route-f2: SIGNOFF FAIL; setup -1.145 ns; 111 clock nets open; IR 0.07%
