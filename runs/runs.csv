@@ -27,3 +27,4 @@ cts-f2,cts,-0.08,-0.08,0.00,,,2815777,52,47479,floorplan_routing.rst,commit 27d0
 route-f2,route,-1.96,-88.74,-0.14,0,0,,,,route_full.rst,commit 94479ed flow on commit e7bcb4d RTL; 1796 SRAM antenna diodes; detailed route 53 min to 0 markers; 58 antenna nets; timing extracted in the same session
 fix-f2,fix,-0.69,-3.64,0.00,,0,,52,50026,route_full.rst,fix stage of commit 3a0d3ad on route-f2: -0.84 ns before (separate extraction); 1022 cells added or changed; 2233 nets routed again; 3 antenna rounds leave 1 net
 signoff-f2,signoff,-1.145,-35.36,,,,,52,,signoff_f2.rst,whole signoff run on the final layout of route-f2: SIGNOFF FAIL; setup -1.145 ns; 111 clock nets open; IR 0.07%
+route-f4,route,-1.71,-28.92,0.00,0,0,,,,route_full.rst,commit 3a0d3ad flow on the frozen RTL d646b4e; global route clean with Metal3 0.25 and Metal5 0.1; repair at global route; detailed route to 0 markers; figures at global route after repair
