@@ -31,9 +31,9 @@ antenna                                            fail      1 net at ratio 219.
 rtl                                                fail      371 registers and 120 SRAM inputs unproved:
                                                              the layout's RTL and synthesis are older than
                                                              the frozen RTL
-drc                                                see the   the kit's deck on the GDS
-                                                   closing
-                                                   figures
+drc                                                fail      M4.d 65 and M5.d 133 on the clock nets,
+                                                             NW.b1 67 at the south edge of table B's
+                                                             age macro (x 2,800 to 2,832 um)
 =================================================  ========  ==============================================
 
 Cause of the clock opens

@@ -41,6 +41,7 @@ described in `runs/`; layout figures below are from run signoff-f2 unless a row 
 | Hold, every mode and corner | 0 ns | met | signoff-f2 `slack` |
 | Routing opens | 0 | 111 clock nets | signoff-f2 `routing`, `lvs` |
 | Antenna | 0 | 1 net (ratio 219.8 of 200) | signoff-f2 `antenna` |
+| DRC, the kit's deck on the GDS | 0 | 265: M4.d 65 and M5.d 133 on the open clock nets, NW.b1 67 at table B's age macro | signoff-f2 `drc` |
 | Static IR drop, VDD / VSS | 3% | 0.07% / 0.06% | signoff-f2 `ir` |
 | Clock insertion, `clk_core`, slow corner | 3.0 ns | 2.109 ns | own `clock_tree` on the final layout of route-f2 |
 | Clock skew over every sink, SRAM pins included | 0.6 ns | 0.484 ns (slow), 0.379 (typ), 0.316 (fast) | own `clock_tree` |
@@ -70,6 +71,8 @@ Open (figures in `signoff/pending`):
   cells there. The fix is not yet proven on a routed layout.
 - The layout of the frozen RTL: sign-off's `rtl` check fails on route-f2 (371 registers unproved, from the
   state-machine recoding and the merged age code that the frozen RTL and synthesis now avoid).
+- DRC: 67 NW.b1 well-spacing markers along the south edge of table B's age macro, cause not yet found; the
+  M4.d and M5.d markers come with the clock opens.
 - Electrical: 95 pins over the 1.2 ns slew limit and 2 over the 300 fF limit at the slow corner; 2 clock pins
   over 150 ps at the typical corner.
 - The hand-off views (`make views`) have not been written from a signed-off layout.
