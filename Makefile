@@ -17,7 +17,7 @@ PIN      := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PIN) openroad -no_init -exit
 YOSYS    := $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -105,16 +105,19 @@ HOLD_DELAY_TARGET       ?= 0.05
 HOLD_MARGIN             ?= 0.05
 ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.1
 ROUTE_CONGESTION_ITERATIONS ?= 30
+ROUTE_SLEW_MARGIN       ?= 40
+ROUTE_CAP_MARGIN        ?= 20
 FILL_CELLS              ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CORNERS                 ?= slow typ fast
 MODES                   ?= func shift
 PYTHON                  ?= $(or $(PYTHON_EXE),python3)
 export CLOCK_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
 export SETUP_REPAIR_PASSES HOLD_DELAY_CELL HOLD_DELAY_ROUNDS HOLD_DELAY_TARGET HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS
-export FILL_CELLS SIGNAL_LAYERS ROUTE_CONGESTION_ITERATIONS
+export FILL_CELLS SIGNAL_LAYERS ROUTE_CONGESTION_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 SCAN_VARS  := SIGNAL_LAYERS
 CTS_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_REPAIR_PASSES HOLD_DELAY_CELL HOLD_DELAY_ROUNDS HOLD_DELAY_TARGET HOLD_MARGIN
-ROUTE_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS FILL_CELLS
+ROUTE_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
+  FILL_CELLS
 FIX_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS
 FINAL      := $(BUILD)/finish/$(DESIGN)_final
 
@@ -141,7 +144,8 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/done
 
 # Timing and antenna repair on the routed layout
-$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(TCL_COMMON) $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
+$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py $(TCL_COMMON) \
+  $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
 $(BUILD)/fix/done: $(BUILD)/fix/inputs.sha
 	$(call run_stage,fix,$(OPENROAD) $(FLOW_DIR)/fix.tcl)
 
@@ -244,6 +248,15 @@ check-flow-test: $(BUILD)/place/done
 	@mkdir -p $(BUILD)/flow-test
 	STAGE_DIR=$(BUILD)/flow-test $(OPENROAD) tests/cases/flow_checks.tcl
 
+# The routed repair's open-net finder on a hand-written SPEF, then on a copy whose open net is joined, which
+# must fail its test
+check-spef-opens-test:
+	@mkdir -p $(BUILD)
+	python3 scripts/spef_opens.py --test tests/cases/spef_opens.spef
+	sed 's/^3 \*2:5 \*7:B 10$$/3 *2:1 *7:B 10/' tests/cases/spef_opens.spef > $(BUILD)/spef_opens_joined.spef
+	@if python3 scripts/spef_opens.py --test $(BUILD)/spef_opens_joined.spef; then \
+	  echo "the joined copy passed, and must not"; exit 1; else echo "the joined copy fails, as it must"; fi
+
 # Testbench and mutants through sign-off
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
@@ -252,7 +265,7 @@ mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # Continuous integration
-CI_STEPS := bench mutants place check-floorplan check-floorplan-test early
+CI_STEPS := bench mutants check-spef-opens-test place check-floorplan check-floorplan-test early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -245,6 +245,12 @@ puts "FLOW rebuffer chain cells removed: [remove_rebuffer_chains]"
 estimate_parasitics -placement
 repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES) -setup_margin 0.0 -max_utilization 70 \
   -max_buffer_percent 5
+# The repair strings new delay lines (see setup.tcl): they are removed, and a last repair sizes gates and swaps
+# pins only, so that it cannot build more.
+puts "FLOW rebuffer delay line cells removed after the repair: [remove_delay_lines]"
+estimate_parasitics -placement
+repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES) -setup_margin 0.0 -max_utilization 70 -skip_buffering
+puts "FLOW setup after the repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 
 # Delay each SRAM input bus at its root
 # The SRAM hold time is about 1 ns at the slow corner. Each bus bit leaves a channel-mouth register and

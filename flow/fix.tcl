@@ -36,6 +36,23 @@ proc summary {file} {
   tee -append -file $file {report_wns -min}
   tee -append -file $file {report_tns -min}
 }
+# Wires of the nets with a non-default rule
+# The incremental detailed route rips up and routes again the neighbours of the nets it routes, and a clock
+# net with the trunk's rule that it only disturbs can come back in pieces with no router marker: 113 in build
+# f4 (commit 77bfaa2 flow). A net whose wires were destroyed first is routed from scratch and came back whole
+# in every trial (runs/signoff_f4.rst). Every net with a rule is therefore routed from scratch in each
+# incremental route of this stage. Called between global_route -start_incremental and -end_incremental.
+proc destroy_rule_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 # The routed layout is extracted in a session of its own (see extract.tcl)
 set ::env(EXTRACT_DB) $::env(BUILD)/route/$::env(DESIGN)_route.odb
 set ::env(EXTRACT_SPEF) $reports/before.spef
@@ -133,6 +150,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "FLOW repair on the routed layout: $changed cells added, resized or moved, $removed removed, [dict size $touched] nets routed again"
+puts "FLOW nets with a non-default rule routed again: [destroy_rule_wires]"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -142,9 +160,58 @@ set round 0
 while {[check_antennas] > 0 && $round < 3} {
   incr round
   repair_antennas -iterations 5 -ratio_margin 20
+  global_route -start_incremental
+  destroy_rule_wires
+  global_route -end_incremental -congestion_report_file $reports/congestion_antenna_$round.rpt
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW antenna repair rounds on the routed wires: $round"
+
+# Nets left open by the incremental route
+# The incremental detailed route also rips up and routes again neighbouring nets, the clock trunks with their
+# non-default rule among them (see destroy_rule_wires). As a guard, the layout is extracted in a session of its
+# own, scripts/spef_opens.py lists the nets whose resistor network leaves their pins apart, and their wires are
+# destroyed and routed again, with every net with a rule, until none is open or four rounds have run.
+proc open_nets {round} {
+  set db $::env(STAGE_DIR)/open_check.odb
+  set spef $::env(STAGE_DIR)/open_check_$round.spef
+  set list $::env(STAGE_DIR)/open_nets_$round.txt
+  write_db $db
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract_open_$round.log 2>@1
+  puts [exec python3 [file dirname $::env(FLOW_DIR)]/scripts/spef_opens.py $spef $list]
+  set names {}
+  set file [open $list]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      lappend names [lindex [split $line " "] 0]
+    }
+  }
+  close $file
+  file delete $db $spef
+  return $names
+}
+set round 0
+set open [open_nets $round]
+while {[llength $open] && $round < 4} {
+  incr round
+  global_route -start_incremental
+  foreach name $open {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "open net $name of the extraction is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  destroy_rule_wires
+  global_route -end_incremental -congestion_report_file $reports/congestion_open_$round.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set open [open_nets $round]
+}
+puts "FLOW open nets routed again in $round rounds, open at the end: [llength $open]"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

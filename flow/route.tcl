@@ -112,12 +112,20 @@ proc reroute_changes {} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
 }
+# Slew and capacitance are repaired with a wider margin than before: build f4 repaired at 10% here and its
+# extracted layout still had 115 pins over the 1.2 ns limit at the slow corner (worst 2.15 ns, a buf_1 fanout
+# buffer driving eight pins over 230 um), since the routed repair cannot rebuffer.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 reroute_changes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -max_utilization 70 -max_buffer_percent 5
+# The delay lines that this repair strings (see setup.tcl) are removed, and a last repair only sizes gates.
+puts "FLOW rebuffer delay line cells removed at global route: [remove_delay_lines]"
+reroute_changes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]

@@ -83,6 +83,69 @@ proc remove_rebuffer_chains {} {
   return [llength $names]
 }
 
+# Rebuffer delay lines
+# After the tree, repair_timing strings rebuffer cells in series in which each cell drives one pin only and
+# all sit within a few microns: a delay line, with no side load to isolate and no distance to repeat over.
+# Build f4 (commit 77bfaa2 flow) kept lines of 50, 48, 37 and 27 cells, and the worst path of its sign-off ran
+# through the 48-cell line (73 levels, -1.37 ns at the slow corner). Removing every series of single-load
+# rebuffer cells from that layout's tree database took setup from -1.44 to -0.69 ns with placement
+# parasitics, while removing every chained rebuffer cell (rebuffer_chain_cells) took TNS from -24 to -101 ns,
+# since those also split real loads. A series spread over more than 20 um a cell is kept as repeaters.
+proc delay_line_cells {} {
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      set load [[lindex $loads 0] getInst]
+      dict set next [$inst getName] $load
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set names {}
+  dict for {name load} $next {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set line [list [[ord::get_db_block] findInst $name]]
+    while {[dict exists $next [[lindex $line end] getName]]} {
+      lappend line [dict get $next [[lindex $line end] getName]]
+    }
+    set xs {}
+    set ys {}
+    foreach inst $line {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$spread < 20.0 * [llength $line]} {
+      foreach inst $line {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Remove the rebuffer delay lines, and return how many cells went
+proc remove_delay_lines {} {
+  set names [delay_line_cells]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # Release the capture registers
 # Placement fixes the SRAM capture registers beside their pins (FIRM) so that global placement keeps them
 # there. Repair after routing may resize them, and the legalizer moves no FIRM cell, so a wider register

@@ -28,3 +28,6 @@ route-f2,route,-1.96,-88.74,-0.14,0,0,,,,route_full.rst,commit 94479ed flow on c
 fix-f2,fix,-0.69,-3.64,0.00,,0,,52,50026,route_full.rst,fix stage of commit 3a0d3ad on route-f2: -0.84 ns before (separate extraction); 1022 cells added or changed; 2233 nets routed again; 3 antenna rounds leave 1 net
 signoff-f2,signoff,-1.145,-35.36,,,,,52,,signoff_f2.rst,whole signoff run on the final layout of route-f2: SIGNOFF FAIL; setup -1.145 ns; 111 clock nets open; IR 0.07%
 route-f4,route,-1.71,-28.92,0.00,0,0,,,,route_full.rst,commit 3a0d3ad flow on the frozen RTL d646b4e; global route clean with Metal3 0.25 and Metal5 0.1; repair at global route; detailed route to 0 markers; figures at global route after repair
+fix-f4,fix,-1.28,-29.09,0.00,,0,,52,50266,signoff_f4.rst,fix stage of commit 77bfaa2 on route-f4: -1.53 ns before (separate extraction); 792 cells changed; 1857 nets routed again; 1 antenna round; 113 clock nets left open (found at sign-off)
+signoff-f4,signoff,-1.372,-62.78,0.020,,,,52.38,,signoff_f4.rst,whole make signoff on route-f4 (frozen RTL d646b4e; flow 77bfaa2): SIGNOFF FAIL; worst path through a 48-cell rebuffer delay line; 113 clock nets open; NW.b1 67; IR 0.065%
+cts-f5,cts,-0.57,-7.09,0.00,,,,,,signoff_f4.rst,flow with rebuffer delay lines removed after the repair (102 cells) on the frozen RTL: -1.43 ns in cts-f4
