@@ -7,6 +7,8 @@ FLOW_DIR  := flow
 FUNC_SDC  := constraints/fdb_func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF   := signoff run signoff/fdb.toml
+# Extra flags for the whole run of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 
 export DESIGN FLOW_THREADS KIT_REF PLATFORM_DIR WAY_MACRO AGE_MACRO SYNTH_PERIOD_PS SYNTH_DONT_USE
 export CORE_WIDTH CORE_ROWS DIE_MARGIN_X DIE_MARGIN_Y WEST_COLUMN WAY_GAP CHANNEL_HEIGHT AGE_X MACRO_HALO
@@ -211,7 +213,7 @@ own-checks: finish
 # Every stage to GDS, sign-off in both modes and the project's own checks
 signoff: finish
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC
