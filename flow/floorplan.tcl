@@ -130,13 +130,10 @@ foreach inst $ages {
   if {![regexp {u_age_([ab])\.} [$inst getName] -> table]} {
     error "[$inst getName] is not an age macro of table A or B"
   }
-  # Each stands at least one halo clear of the ways. Snapped to the nearest row only, table B's stood 1.44 um
-  # above way 2 of strip B, and the kit's deck found 67 NW.b1 markers (PWell under 1.8 um between NWells)
-  # along that edge in run signoff-f2; table A's, 3.25 um from its way, had none.
   if {$table eq "a"} {
-    place_at $inst $age_x [snap [expr {$band_top - $::env(MACRO_HALO) - $age_height}] $row_height] R0
+    place_at $inst $age_x [snap [expr {$band_top - $age_height}] $row_height] R0
   } else {
-    place_at $inst $age_x [snap [expr {$band_bottom + $::env(MACRO_HALO)}] $row_height up] MX
+    place_at $inst $age_x [snap $band_bottom $row_height up] MX
   }
 }
 

@@ -120,14 +120,12 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CA
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 reroute_changes
 estimate_parasitics -global_routing
-# No buffer is removed inside the repair: in build f6 a removal left the global route of net15979 in pieces,
-# and the parasitics update then stopped the stage (GRT-0267).
-repair_timing -setup -setup_margin 0.1 -max_utilization 70 -max_buffer_percent 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 # The delay lines that this repair strings (see setup.tcl) are removed, and a last repair only sizes gates.
 puts "FLOW rebuffer delay line cells removed at global route: [remove_delay_lines]"
 reroute_changes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1 -max_utilization 70 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
