@@ -31,3 +31,5 @@ route-f4,route,-1.71,-28.92,0.00,0,0,,,,route_full.rst,commit 3a0d3ad flow on th
 fix-f4,fix,-1.28,-29.09,0.00,,0,,52,50266,signoff_f4.rst,fix stage of commit 77bfaa2 on route-f4: -1.53 ns before (separate extraction); 792 cells changed; 1857 nets routed again; 1 antenna round; 113 clock nets left open (found at sign-off)
 signoff-f4,signoff,-1.372,-62.78,0.020,,,,52.38,,signoff_f4.rst,whole make signoff on route-f4 (frozen RTL d646b4e; flow 77bfaa2): SIGNOFF FAIL; worst path through a 48-cell rebuffer delay line; 113 clock nets open; NW.b1 67; IR 0.065%
 cts-f5,cts,-0.57,-7.09,0.00,,,,,,signoff_f4.rst,flow with rebuffer delay lines removed after the repair (102 cells) on the frozen RTL: -1.43 ns in cts-f4
+route-f5,route,-1.00,-12.68,0.00,0,0,,,,route_f5_f6.rst,commit 79e7344 flow on the frozen RTL: delay lines removed (78 at global route); -0.99 ns routed and extracted before the fix stage; stage stamp set after a spurious script error (see record)
+cts-f6,cts,-1.25,-63.80,0.00,,,,,,route_f5_f6.rst,commit 06f6815: age macros one halo clear of the ways; the route stage then stopped twice with GRT-0267 in the repair at global route

@@ -73,8 +73,8 @@ route, and then extracts the result in a session of its own and routes again any
 
 NW.b1. The 67 markers are 1.66 um wide PWell stripes from y 370.5 to 516.4 um, inside way 2 of strip B where
 table B's age macro stands over it (x 2,541 to 2,904 um). That macro stood 1.44 um above the way; table A's,
-3.25 um below its way, has no marker. The floorplan now keeps each age macro at least one halo (5 um) from the
-ways.
+3.25 um below its way, has no marker. Keeping each age macro one halo (5 um) clear of the ways was tried in
+build f6 and stopped the route stage (``runs/route_f5_f6.rst``); the markers stay open.
 
 Stale pending rows. The antenna, recovery and rtl rows of the earlier run no longer fail, and signoff fails a
 row under which nothing fails; they are removed.
