@@ -33,3 +33,5 @@ signoff-f4,signoff,-1.372,-62.78,0.020,,,,52.38,,signoff_f4.rst,whole make signo
 cts-f5,cts,-0.57,-7.09,0.00,,,,,,signoff_f4.rst,flow with rebuffer delay lines removed after the repair (102 cells) on the frozen RTL: -1.43 ns in cts-f4
 route-f5,route,-1.00,-12.68,0.00,0,0,,,,route_f5_f6.rst,commit 79e7344 flow on the frozen RTL: delay lines removed (78 at global route); -0.99 ns routed and extracted before the fix stage; stage stamp set after a spurious script error (see record)
 cts-f6,cts,-1.25,-63.80,0.00,,,,,,route_f5_f6.rst,commit 06f6815: age macros one halo clear of the ways; the route stage then stopped twice with GRT-0267 in the repair at global route
+fix-f5,fix,-0.99,-14.54,0.00,,0,,52.44,50413,signoff_f5.rst,fix stage of commit 79e7344 on route-f5: -0.99 ns before (separate extraction); 512 cells changed; 1205 nets and the 520 trunk-rule nets routed again; 2 antenna rounds; 0 open nets in its own extraction
+signoff-f5,signoff,-1.228,-37.23,0.019,,,866710,52.44,,signoff_f5.rst,whole signoff --record on build f5 (frozen RTL; commit 79e7344): SIGNOFF FAIL; 0 opens; DRC NW.b1 67 only; 40 slew pins; IR 0.065%

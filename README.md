@@ -8,52 +8,51 @@ ring on its own clock. The block is one flat level, `fdb`, in IHP SG13G2 at 125 
 
 <img src="doc/images/fdb_routed.png" width="420" alt="Routed FDB: two strips of six ways with their channels, the middle band with the queue, and the age macros at its east end">
 
-The routed block (run signoff-f4, picture by `scripts/layout_picture.tcl` from `make finish`): table A's ways at
+The routed block (run signoff-f5, picture by `scripts/layout_picture.tcl` from `make finish`): table A's ways at
 the top, table B's at the bottom, each strip facing its channel, the 120 um gaps between ways that carry the
 wires between the channels and the middle band, and the age macros at the band's east end.
 
 ## Status
 
-The block is **not signed off**. The first full pass is complete on the frozen RTL: the layout of RTL freeze
-commit d646b4e is routed with no router marker, streamed to GDS, and `make signoff` has run every stage and the
-whole `signoff run signoff/fdb.toml` in both modes on it (run signoff-f4, flow of commit 77bfaa2): SIGNOFF FAIL,
-with 20 checks passing and every miss listed in `signoff/pending` by its figure. RTL freeze is declared at
-commit d646b4e (`doc/plan.rst`, RTL freeze). The figures below are from run signoff-f4 unless a row names
-another; `runs/signoff_f4.rst` gives the causes found since.
-
-The flow has changed since signoff-f4 (commit 79e7344; the current flow is the same): rebuffer delay lines are
-removed after each buffering repair (setup -0.99 ns on the routed and extracted layout of build f5, against
--1.53 ns in f4), the routed repair routes every clock net with the trunk rule from scratch, and a separate
-extraction finds nets left open. Build f5 of that flow is not yet signed off.
+The block is **not signed off**. The first full pass is complete on the frozen RTL (RTL freeze at commit d646b4e,
+`doc/plan.rst`, RTL freeze): the layout is routed with no router marker and no open net, streamed to GDS, and
+`make signoff` has run every stage, the project's own checks and the whole `signoff run signoff/fdb.toml
+--record` in both modes on it. The latest run is signoff-f5, built from commit 79e7344 (the flow of the current
+commit is the same): SIGNOFF FAIL with 22 checks passing. Its real misses are setup at the slow corner, 40
+slew pins, one capacitance pin, one clock pin's slew and 67 NW.b1 markers, each in `signoff/pending` with its
+figure; five checks also failed on pending rows of the run before (signoff-f4) that this run made stale, and
+those rows are gone. The figures below are from run signoff-f5 unless a row names another; `runs/` describes
+each run (`runs/signoff_f5.rst`, `runs/signoff_f4.rst`, `runs/route_f5_f6.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | bench `+test=workload`, signoff-f4 |
+| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | bench `+test=workload`, signoff-f5 |
 | Result latency without contention, cycles | 7 | 7 | bench `+test=workload`, `+test=smoke` (each phase) |
-| Bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12; gatesim 24 of 24 | signoff-f4 `bench`, `gatesim` |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% (27 of 30) / 85% (17 of 20) | signoff-f4; CI |
-| Line and branch coverage | 90% / 90% | 99.6% / 99.0% | signoff-f4; CI |
+| Bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12; gatesim 24 of 24 | signoff-f5 `bench`, `gatesim` |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% (27 of 30) / 85% (17 of 20) | signoff-f5; CI |
+| Line and branch coverage | 90% / 90% | 99.6% / 99.0% | signoff-f5; CI |
 | Logic cells (without ABC buffers and ties) | about 30,000 | 29,875 at `PENDING_DEPTH` 19 | `runs/size_pending_depth.rst` |
-| Outline | 52% at 1.6:1 from the measured area | 2,947.2 x 1,840.86 um; 52.38% of the core | `doc/plan.rst`, Floorplan; own utilization check |
-| Global route overflow | 0 | 0 | route-f4, `runs/route_full.rst` |
-| Detailed route markers | 0 | 0 (after the fix stage) | route-f4 |
-| Setup WNS / TNS, `func`, slow corner | 0 ns | -1.372 ns / -62.78 ns (212 endpoints) | signoff-f4 `slack` |
-| Setup, `func` typ / fast; `shift` slow | 0 ns | +2.125 / +3.001 ns; +6.506 ns | signoff-f4 `slack` |
-| Hold, `func` slow / typ / fast | 0 ns | +0.175 / +0.074 / +0.020 ns | signoff-f4 `slack` |
-| Hold, `shift` slow / typ / fast | 0 ns | +0.252 / +0.121 / +0.042 ns | signoff-f4 `slack` |
-| Recovery, `func`, slow corner | 0 ns | +2.645 ns | signoff-f4 `slack` |
-| RTL against layout netlist | every register | every register and SRAM input proved | signoff-f4 `rtl`, `equiv` |
-| Routing opens | 0 | 113 clock nets with the trunk rule | signoff-f4 `routing`, `lvs`, `parasitics` |
-| Antenna | 0 | 0 nets | signoff-f4 `antenna` |
-| DRC, the kit's deck on the GDS | 0 | 290: M4.d 63 and M5.d 160 on the open clock nets, NW.b1 67 under table B's age macro | signoff-f4 `drc` |
-| Electrical, slow corner | 1.2 ns slew, 300 fF | 115 pins over in slew (2.147 ns), 2 in capacitance (331 fF) | signoff-f4 `electrical` |
-| Static IR drop, VDD / VSS | 3% | 0.050% / 0.065% | signoff-f4 `ir` |
-| Clock insertion, `clk_core`, slow corner | 3.0 ns | 2.062 ns | own `clock_tree` on the final layout of signoff-f4 |
-| Clock skew over every sink, SRAM pins included | 0.6 ns | 0.367 ns (slow), 0.295 (typ), 0.264 (fast) | own `clock_tree` |
-| Clock pin slew | 150 ps | 1 pin at 152.8 ps (typ) | signoff-f4 `clocks` |
-| Hold buffers' share of cell area | 10% | 1.10% (586 cells) | own `hold_buffers` |
+| Outline | 52% at 1.6:1 from the measured area | 2,947.2 x 1,840.86 um; 52.44% of the core | `doc/plan.rst`, Floorplan; own utilization check |
+| Global route overflow | 0 | 0 | route-f5, `runs/route_f5_f6.rst` |
+| Detailed route markers | 0 | 0 (after the fix stage) | route-f5 |
+| Setup WNS / TNS, `func`, slow corner | 0 ns | -1.228 ns / -37.23 ns (154 endpoints); -1.372 ns in signoff-f4 | signoff-f5 `slack` |
+| Setup, `func` typ / fast; `shift` slow / typ / fast | 0 ns | +2.073 / +2.950 ns; +6.544 / +7.133 / +7.469 ns | signoff-f5 `slack` |
+| Hold, `func` slow / typ / fast | 0 ns | +0.242 / +0.106 / +0.019 ns | signoff-f5 `slack` |
+| Hold, `shift` slow / typ / fast | 0 ns | +0.291 / +0.138 / +0.036 ns | signoff-f5 `slack` |
+| Recovery, `func`, slow corner | 0 ns | +3.146 ns | signoff-f5 `slack` |
+| RTL against layout netlist | every register | every register and SRAM input proved | signoff-f5 `rtl`, `equiv` |
+| Routing and LVS opens | 0 | 0 (113 clock nets in signoff-f4) | signoff-f5 `routing`, `lvs`, `parasitics` |
+| Antenna | 0 | 0 nets | signoff-f5 `antenna` |
+| DRC, the kit's deck on the GDS | 0 | 67, all NW.b1 under table B's age macro (290 in signoff-f4) | signoff-f5 `drc` |
+| Electrical, slow corner | 1.2 ns slew, 300 fF | 40 pins over in slew (2.0 ns), 1 in capacitance (311 fF) | signoff-f5 `electrical` |
+| Static IR drop, VDD / VSS | 3% | 0.0505% / 0.065% | signoff-f5 `ir` |
+| Clock insertion, `clk_core`, slow corner | 3.0 ns | 2.145 ns | own `clock_tree` on the final layout of signoff-f5 |
+| Clock skew over every sink, SRAM pins included | 0.6 ns | 0.375 ns (slow), 0.300 (typ), 0.255 (fast) | own `clock_tree` |
+| Clock pin slew | 150 ps | 1 pin at 152.25 ps (typ) | signoff-f5 `clocks` |
+| Hold buffers' share of cell area | 10% | 1.43% (760 cells) | own `hold_buffers` |
 | Scan shift through all 8 chains | every bit | 8 chains, 6,005 flops, no wrong bit | own `scan_shift` |
 | Four-state reset | no unknown control output | 684 cycles, none | own `four_state` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written, Liberty for slow, typ and fast | `make views` on build f5 |
 
 ## Closed and open
 
@@ -65,26 +64,21 @@ Closed:
 - Full RTL at full size, frozen at commit d646b4e; a self-checking bench of 12 runs; coverage and mutants in CI.
 - The outline derived from the measured cell area, and a floorplan that routes with no overflow.
 - The flow from RTL to GDS: synthesis, floorplan, grid, placement, scan stitching, clock trees, repair, global
-  and detailed routing, the routed repair, the final stage and the GDS, each stage saved and rebuilt only when
-  its inputs change.
-- A whole sign-off run in both modes on the routed GDS of the frozen RTL (signoff-f4), and the project's own
-  checks on the final layout, all passing. The layout netlist proves equal to the frozen RTL.
+  and detailed routing, the routed repair, the final stage, the GDS and the hand-off views, each stage saved and
+  rebuilt only when its inputs change.
+- Whole sign-off runs in both modes on the routed GDS of the frozen RTL (signoff-f4, signoff-f5), the latest
+  recorded in `runs/signoff.csv`; the project's own checks on the final layout all pass. The layout netlist
+  proves equal to the frozen RTL; no open net, no antenna, no router marker.
 
 Open (figures in `signoff/pending`):
-- Setup at the slow corner (-1.372 ns in signoff-f4). The worst path ran through a 48-cell rebuffer delay line;
-  with the lines removed, build f5 stands at -0.99 ns routed and extracted before its routed repair. The
-  remaining family runs from `host_table` through the pending queue's wait logic (about 50 levels) to the
-  request registers.
-- 113 clock nets with the trunk rule left open by the routed repair's incremental route, with their Min_Area
-  DRC markers (M4.d 63, M5.d 160). The flow now routes those nets from scratch there; trials on the f4 layout
-  closed every open (`runs/signoff_f4.rst`).
+- Setup at the slow corner: -1.228 ns (signoff-f5). The worst family runs from `host_table` through the pending
+  queue's wait logic (about 48 levels) to `u_pending.rq_release` and the other request registers. The delay
+  lines that set the worst path of signoff-f4 are gone.
 - DRC: 67 NW.b1 markers inside way 2 of strip B under table B's age macro, which stands 1.44 um above it.
   Moving the macro one halo clear made the repair at global route stop (GRT-0267, build f6); not yet solved.
-- Electrical: 115 pins over the 1.2 ns slew limit and 2 over 300 fF at the slow corner; 1 clock pin at 152.8 ps.
-  The repair at global route now keeps a 40% slew margin.
-- `runs/signoff.csv` is not yet written (a whole run with `--record`).
-- The hand-off views (`make views`) have not been written from a signed-off layout; the script has written the
-  typical corner's Liberty and the LEF from the final layout of signoff-f4.
+- Electrical: 40 pins over the 1.2 ns slew limit and 1 over 300 fF at the slow corner; 1 clock pin at 152.25 ps
+  at the typical corner. The routed repair can size but not rebuffer.
+- The hand-off views are written from a layout that is not signed off.
 - A raw host write of a word whose key hashes to another bucket is treated as keyed for a few cycles (see the known
   limitations in `doc/interface.rst`).
 
@@ -102,7 +96,7 @@ It runs `make ci`: the bench with coverage and mutants, the routed repair's open
 (`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
 placement with the flow's checks, the floorplan check and its bad-input test, and `signoff run --early` on the
 placed database. A clean checkout of commit 9714ac3, whose CI steps and inputs are those of the current commit,
-ran it as CI does (CI=true, empty HOME): "8 passed, 0 failed" in 18 minutes. Other targets:
+ran it as CI does (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 742 s. Other targets:
 
 | Target | Does |
 |---|---|
