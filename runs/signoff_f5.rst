@@ -56,3 +56,9 @@ chain length off by one failing, as it must; four-state reset run of 684 cycles 
 
 ``make views`` wrote the GDS, netlist, SPEF and SDC, the LEF abstract, and one Liberty model for each corner,
 each corner in a session of its own, into ``build/f5/views``.
+
+Check of the pending rows (run signoff-f5-check): ``signoff run signoff/fdb.toml --only
+routing,parasitics,slack,electrical,clocks,record -D build=build/f5`` on the same layout with the new
+``signoff/pending``: routing, parasitics and record pass (record compares ``runs/signoff.csv``, 5 of 5 items);
+slack, clocks and electrical are open on their rows. SIGNOFF PARTIAL, as --only gives. lvs and drc were not run
+again (47 minutes); their stale rows are removed.
