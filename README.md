@@ -95,8 +95,8 @@ The test command, which CI runs:
 It runs `make ci`: the bench with coverage and mutants, the routed repair's open-net finder
 (`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
 placement with the flow's checks, the floorplan check and its bad-input test, and `signoff run --early` on the
-placed database. A clean checkout of commit 9714ac3, whose CI steps and inputs are those of the current commit,
-ran it as CI does (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 742 s. Other targets:
+placed database. A clean checkout of commit 77b33e0 (later commits add a run record and this line only)
+ran as CI runs it (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 697 s. Other targets:
 
 | Target | Does |
 |---|---|
