@@ -13,7 +13,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYER
 # The trunk nets route on Metal4 and Metal5, with about a quarter of the resistance that the platform's
 # clock wire estimate assumes. With that estimate the tree builder put a buffer every 150 um and the tree
 # reached 4.1 ns at the slow corner.
-set_wire_rc -clock -layer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
+foreach corner [dict keys $corner_cap_scale] {
+  set_wire_rc -clock -corner $corner -layer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
+}
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 set block [ord::get_db_block]
@@ -189,6 +191,79 @@ foreach entry $macro_clocks {
   incr hung
 }
 puts "FLOW SRAM clock pins on capture leaf nets: $hung, [expr {$hung - $copied}] shared and $copied on a copied leaf buffer"
+
+# Give far registers a leaf buffer of their own
+# The tree builder can hang a register on a net whose driver stands far off, even on a branch net above the
+# leaves: u_table_a.adr_data[11] sat 555 um from its driver in build f5 and had the worst clock pin slew, 156 ps
+# at the typical corner against the 150 ps limit. Register clock pins farther than CLOCK_SINK_REACH from their
+# driver are grouped by location, up to the cluster size within one cluster diameter, and each group gets a leaf
+# buffer at its centre.
+proc buffer_far_sinks {reach diameter size master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [ord::microns_to_dbu $reach]
+  set diameter [ord::microns_to_dbu $diameter]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm SCD] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    set groups {}
+    foreach sink [lsort -integer -index 0 $far] {
+      lassign $sink x y iterm
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        lassign [lindex $group 0] first_x first_y
+        if {[llength $group] < $size && abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+          lset groups $index [concat $group [list $sink]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $sink]
+      }
+    }
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $master clkbuf_far_$added]
+      set leaf [odb::dbNet_create $block clknet_far_$added]
+      $leaf setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}
+puts "FLOW leaf buffers for far registers: [buffer_far_sinks $::env(CLOCK_SINK_REACH) $::env(CTS_CLUSTER_DIAMETER) \
+  $::env(CTS_CLUSTER_SIZE) [lindex $::env(CTS_BUFFERS) 0]]"
 
 # Give the trunk its wide, spaced rule
 # Every clock net that drives no register is a trunk net. It gets double width and double spacing and, by

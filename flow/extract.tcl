@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 read_kit
 read_db $::env(EXTRACT_DB)
+kit_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

@@ -27,9 +27,7 @@ write_sdc -no_timestamp $reports/${design}_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $reports/${design}_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/${design}_final.spef
-}
+read_corner_spef $reports/${design}_final.spef
 report_clock_skew -setup > $reports/skew.rpt
 report_clock_latency > $reports/latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

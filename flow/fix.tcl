@@ -26,9 +26,7 @@ define_process_corner -ext_model_index 0 X
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spef $spef
 }
 proc summary {file} {
   tee -file $file {report_wns -max}
@@ -57,9 +55,11 @@ proc destroy_rule_wires {} {
 set ::env(EXTRACT_DB) $::env(BUILD)/route/$::env(DESIGN)_route.odb
 set ::env(EXTRACT_SPEF) $reports/before.spef
 exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $reports/extract_before.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/before.spef
-}
+# Nets that the repair adds or changes are estimated from placement, the rest keep their extracted parasitics.
+# Without an estimate the repair took new nets as bare pins (EST-0027), and fanout buffers that it added in
+# build f5 drove up to 1.86 ns slews once routed (fanout17172, wire17164).
+estimate_parasitics -placement
+read_corner_spef $reports/before.spef
 summary $reports/summary_before.rpt
 
 # Snapshot of every instance, to find what the repair adds, resizes or moves
@@ -87,9 +87,10 @@ remove_fillers
 global_route -start_incremental
 set before [snapshot]
 # Slew and capacitance first: routed wires between the middle band and the channels run longer than
-# placement estimated, around the ways, and some weak drivers now see 0.24 pF and 3.6 ns slews.
+# placement estimated, around the ways, and some weak drivers now see 0.24 pF and 3.6 ns slews. The margin
+# takes slews to 1.0 ns, below the 1.2 ns limit, so that a later round at revision B's 0.8 ns has few pins left.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # With the routed parasitics the repair can size gates and swap pins but cannot rebuffer (RSZ-0075), and
 # removing buffers here breaks the incremental global route (GRT-0703).

@@ -130,10 +130,13 @@ foreach inst $ages {
   if {![regexp {u_age_([ab])\.} [$inst getName] -> table]} {
     error "[$inst getName] is not an age macro of table A or B"
   }
+  # Each stands clear of the way beside it by the kit's NW.b1 rule (1.8 um of PWell between NWells), since the
+  # NWell of both macros reaches their edges. Snapped to the nearest row alone, table B's stood 1.44 um above way 2
+  # of strip B, and the kit's deck found 67 NW.b1 markers along that edge (run signoff-f5).
   if {$table eq "a"} {
-    place_at $inst $age_x [snap [expr {$band_top - $age_height}] $row_height] R0
+    place_at $inst $age_x [snap [expr {$band_top - $::env(MACRO_WELL_CLEARANCE) - $age_height}] $row_height] R0
   } else {
-    place_at $inst $age_x [snap $band_bottom $row_height up] MX
+    place_at $inst $age_x [snap [expr {$band_bottom + $::env(MACRO_WELL_CLEARANCE)}] $row_height up] MX
   }
 }
 

@@ -74,67 +74,67 @@ check_placement -verbose
 puts "FLOW antenna diodes at the SRAMs: $diodes"
 
 # Route globally
-tee -variable groute_log [list global_route -guide_file $reports/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
-write_db $reports/$::env(DESIGN)_groute.odb
-
-# Stop on overflow
-# Detailed routing of an overflowing global route does not finish cleanly, so the flow stops here.
-set overflow ""
-foreach line [split $groute_log \n] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
+# Detailed routing of an overflowing global route does not finish cleanly, so the flow stops on overflow.
+proc route_globally {name} {
+  set reports $::env(STAGE_DIR)
+  tee -variable log [list global_route -guide_file $reports/route.guide \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $reports/congestion_$name.rpt \
+    -allow_congestion -verbose]
+  set overflow ""
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "no congestion total in the global router's report"
+  }
+  puts "FLOW global route overflow, $name: $overflow"
+  if {$overflow > 0} {
+    error "global routing overflows by $overflow, see $reports/congestion_$name.rpt"
   }
 }
-if {$overflow eq ""} {
-  error "no congestion total in the global router's report"
+proc report_groute {file} {
+  estimate_parasitics -global_routing
+  tee -file $file {report_wns -max}
+  tee -append -file $file {report_tns -max}
+  tee -append -file $file {report_wns -min}
+  tee -append -file $file {report_tns -min}
 }
-puts "FLOW global route overflow: $overflow"
-if {$overflow > 0} {
-  error "global routing overflows by $overflow, see $reports/congestion.rpt"
-}
-
-# Time at global route
-estimate_parasitics -global_routing
-tee -file $reports/summary_groute.rpt {report_wns -max}
-tee -append -file $reports/summary_groute.rpt {report_tns -max}
-tee -append -file $reports/summary_groute.rpt {report_wns -min}
-tee -append -file $reports/summary_groute.rpt {report_tns -min}
+route_globally first
+write_db $reports/$::env(DESIGN)_groute.odb
+report_groute $reports/summary_groute.rpt
 
 # Repair at global route
 # The wires between the middle band and the channels detour around the ways. The placement estimate read them
 # short: setup was -0.08 ns after the tree and -1.96 ns once routed and extracted (commit 94479ed flow), with
-# weak gates driving up to 0.24 pF. Here the repair sees the detours and can still rebuffer. Each repair is
-# legalized and its nets routed again incrementally.
-proc reroute_changes {} {
-  global_route -start_incremental
+# weak gates driving up to 0.24 pF. Here the repair sees the detours and can still rebuffer.
+# Each repair is legalized and the whole design routed globally again. With an incremental route after the
+# slew repair instead, build f6 stopped in the next repair with the global route of net15979 in pieces
+# (GRT-0267), and a trial with the repairs inside one incremental route overflowed where that route closed
+# (GRT-0116).
+proc legalize_and_route {name} {
   global_connect
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
+  route_globally $name
+  estimate_parasitics -global_routing
 }
-# Slew and capacitance are repaired with a wider margin than before: build f4 repaired at 10% here and its
-# extracted layout still had 115 pins over the 1.2 ns limit at the slow corner (worst 2.15 ns, a buf_1 fanout
-# buffer driving eight pins over 230 um), since the routed repair cannot rebuffer.
+# Slew and capacitance keep a wide margin here, 0.72 ns against the 1.2 ns limit: the routed repair adds few
+# buffers, and build f4, repaired at 10% here, still had 115 pins over the limit once extracted.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-reroute_changes
-estimate_parasitics -global_routing
+legalize_and_route design
 repair_timing -setup -setup_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 # The delay lines that this repair strings (see setup.tcl) are removed, and a last repair only sizes gates.
 puts "FLOW rebuffer delay line cells removed at global route: [remove_delay_lines]"
-reroute_changes
-estimate_parasitics -global_routing
+legalize_and_route setup
 repair_timing -setup -setup_margin 0.1 -max_utilization 70 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
-reroute_changes
-estimate_parasitics -global_routing
-tee -file $reports/summary_groute_repaired.rpt {report_wns -max}
-tee -append -file $reports/summary_groute_repaired.rpt {report_tns -max}
-tee -append -file $reports/summary_groute_repaired.rpt {report_wns -min}
-tee -append -file $reports/summary_groute_repaired.rpt {report_tns -min}
+legalize_and_route repaired
+report_groute $reports/summary_groute_repaired.rpt
 write_db $reports/$::env(DESIGN)_groute_repaired.odb
 
 # Repair antennas with diodes

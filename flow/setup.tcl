@@ -36,10 +36,82 @@ proc read_kit {} {
   }
 }
 
-# Set layer and wire RC from the platform's correlation
+# Set layer and wire RC from the platform's correlation, at sign-off's corner scale
+# Sign-off reads extracted capacitance 12% high at the slow corner and 12% low at the fast corner, and every via
+# at the kit's resistance (20 ohm a cut from Via1 to Via4), where the platform's table gives 2 ohm. The flow's
+# nominal extraction of build f5 read setup 0.24 ns better than sign-off did (-0.99 against -1.228 ns), so every
+# estimate and extraction of the flow now takes the same scale and via resistance.
+set corner_cap_scale [dict create slow 1.12 fast 0.88]
+
+# Via resistance of each cut layer in the kit's technology LEF, in ohm
+# The platform's table writes its 2 ohm into the database's cut layers, so the kit's values are put back there
+# too, where extraction reads them.
+proc kit_via_resistance {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set lines [split [read $file] \n]
+  close $file
+  set vias [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set vias $layer $ohms
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  foreach name {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $vias $name]} {
+      error "no resistance for $name in $tech_lef"
+    }
+  }
+  return $vias
+}
+
 proc set_rc {} {
-  global platform
-  source $platform/setRC.tcl
+  global platform corner_cap_scale
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  set wires 0
+  set vias [kit_via_resistance]
+  dict for {corner scale} $corner_cap_scale {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+        incr wires
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
+        incr wires
+      }
+    }
+    dict for {name ohms} $vias {
+      set_layer_rc -corner $corner -via $name -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  # The platform's table has five layers and two wire kinds
+  if {$wires != 7 * [dict size $corner_cap_scale]} {
+    error "read $wires layer and wire RC lines from $platform/setRC.tcl, expected [expr {7 * [dict size $corner_cap_scale]}]"
+  }
+}
+
+# Read an extracted SPEF at each corner, with sign-off's capacitance scale
+# Each corner gets a copy whose C_UNIT carries the scale, as sign-off's SPEF files do.
+proc read_corner_spef {spef} {
+  global corner_cap_scale
+  dict for {corner scale} $corner_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+      error "$spef has no C_UNIT line of 1 PF to scale"
+    }
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Rebuffer chains

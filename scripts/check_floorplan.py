@@ -133,6 +133,13 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def macro_gap(a, b):
+    """Distance between two boxes that do not overlap, 0 where they touch or overlap."""
+    dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def check(design, settings):
     """Return a list of (check, message) for every target that is missed."""
     failures = []
@@ -148,6 +155,7 @@ def check(design, settings):
     gap = float(settings["WAY_GAP"])
     channel = float(settings["CHANNEL_HEIGHT"])
     halo = float(settings["MACRO_HALO"])
+    well_clearance = float(settings["MACRO_WELL_CLEARANCE"])
 
     # Outline
     if abs(width - float(settings["CORE_WIDTH"])) > SITE_WIDTH:
@@ -184,6 +192,9 @@ def check(design, settings):
         for other in design["macros"]:
             if other["name"] > macro["name"] and overlaps(macro["box"], other["box"]):
                 fail("macros", f"{macro['name']} overlaps {other['name']}")
+            elif other["name"] > macro["name"] and macro_gap(macro["box"], other["box"]) < well_clearance - 1e-6:
+                fail("macros", f"{macro['name']} stands {macro_gap(macro['box'], other['box']):.2f} um from "
+                     f"{other['name']}, under the {well_clearance} um well clearance (NW.b1)")
         if macro["halo"] is None or min(macro["halo"]) < halo:
             fail("keep-outs", f"{macro['name']} has no halo of {halo} um")
 

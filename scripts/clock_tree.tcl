@@ -18,7 +18,8 @@ foreach macro [list $::env(WAY_MACRO) $::env(AGE_MACRO)] {
 }
 read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
 read_db $final.odb
-read_spef $final.spef
+# The slow and fast copies carry sign-off's capacitance scale
+read_spef [expr {$corner eq "typ" ? "$final.spef" : "${final}_$corner.spef"}]
 set ::clock_tree_built 1
 read_sdc constraints/fdb_$mode.sdc
 puts "CLOCK $mode $corner: views read"

@@ -72,3 +72,14 @@ max = 3000
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 7
+
+# outline at RTL freeze: measured cell area plus macros at 52% utilization, 1.6:1, on whole rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 5530000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
