@@ -606,12 +606,12 @@ Coordinates are from the core's southwest corner; macros are snapped to rows and
      - 0 to 505.1
      - The same arrangement for table B
 
-The age macros are snapped to the rows. Table B's then stands 1.44 um above way 2 of strip B, and the kit's deck
-finds 67 NW.b1 markers (PWell under 1.8 um between NWell regions) inside the way along that edge (runs signoff-f4
-and signoff-f5); table A's, 3.25 um from its way, has none. Keeping each age macro one halo (5 um) clear of the
-ways was tried in build f6 (commit 06f6815), whose repair at global route then stopped twice with GRT-0267 (a
-net's global route in pieces), with and without buffer removal in the repair. The clearance is therefore not in
-the flow, and the NW.b1 markers stay open.
+Each age macro stands at least 1.8 um from the way beside it, the kit's NW.b1 rule (minimum PWell width between
+NWell regions), because the NWell of both macros reaches their edges. Snapped to the nearest row alone, table B's
+stood 1.44 um above way 2 of strip B, and the kit's deck found 67 NW.b1 markers inside the way along that edge (runs
+signoff-f4 and signoff-f5). With the clearance and the row snap, table B's stands 5.22 um above its way and table
+A's 3.25 um below its way. The floorplan check holds every pair of macros to the clearance
+(``MACRO_WELL_CLEARANCE``).
 
 A strip is 2 x 191.34 + 122.4 = 505.1 um tall. A row of 3 ways 120.3 um apart is 3 x 784.48 + 2 x 120.3 = 2,594.1
 um long, which leaves 53.1 um at the east edge. The gaps and the strips east of the last way keep no cell rows:

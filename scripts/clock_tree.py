@@ -30,18 +30,20 @@ def measure(paths):
             "register_skew": max(registers) - min(registers) if registers else 0.0,
             "macro_lead": (sum(registers) / len(registers) - sum(macro) / len(macro)) if macro and registers else 0.0,
             "slew": max(float(row["slew_ns"]) for row in rows),
+            "slew_pin": max(rows, key=lambda row: float(row["slew_ns"]))["pin"],
         })
     return figures
 
 
 def main():
     figures = measure(sys.argv[1:])
-    print("mode   corner  clock       sinks  macros  insertion_ns  skew_ns  register_skew_ns  macro_lead_ns  slew_ns")
+    print("mode   corner  clock       sinks  macros  insertion_ns  skew_ns  register_skew_ns  macro_lead_ns  slew_ns  "
+          "worst_slew_pin")
     misses = []
     for item in figures:
         print(f"{item['mode']:6} {item['corner']:7} {item['clock']:10} {item['sinks']:6} {item['macros']:7} "
               f"{item['insertion']:13.3f} {item['skew']:8.3f} {item['register_skew']:17.3f} "
-              f"{item['macro_lead']:14.3f} {item['slew']:8.3f}")
+              f"{item['macro_lead']:14.3f} {item['slew']:8.3f}  {item['slew_pin']}")
         if item["insertion"] > INSERTION_LIMIT_NS:
             misses.append(f"{item['mode']}/{item['corner']}/{item['clock']} insertion {item['insertion']:.3f} ns")
         if item["skew"] > SKEW_LIMIT_NS:
