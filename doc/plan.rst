@@ -719,6 +719,20 @@ Budgets are at the slow corner with 0.24 ns setup uncertainty and 5% OCV.
        1.0 ns of delay (two delay cells) is placed at the root of each shared bus rather than at each pin, and hold
        buffers stay under 10% of cell area
 
+Slew targets of the repairs
+---------------------------
+
+Revision A's limit on data nets is 1.2 ns and revision B's is 0.8 ns, with the same routed database under both.
+Revision A's repairs therefore work to tighter slews than its own limit. The repair at global route works to 0.72
+ns (a 40% margin), because detailed routing lengthens the wires between the middle band and the channels and the
+routed repair can add only a few buffers. The routed repair works to 1.0 ns (17%) with sign-off's corner
+capacitance. Nets that end above 0.8 ns are left to revision B's ECO, which adds and sizes buffers beside the long
+buses and the SRAM input pins. The channel mouths stay under soft blockages and the placement density stays at
+0.55, so there is room for those buffers there.
+
+The flow's estimates and extractions scale capacitance by 1.12 at the slow corner and 0.88 at the fast corner, and
+take the kit's via resistance, as sign-off does (``runs/correlation_f5.rst``).
+
 Sizes
 =====
 
