@@ -222,10 +222,14 @@ signoff: finish
 VIEWS := $(BUILD)/views
 views: finish
 	@mkdir -p $(VIEWS)
-	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(FINAL)_slow.spef $(FINAL)_fast.spef $(FINAL).sdc $(VIEWS)/
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(FINAL)_slow.spef $(FINAL)_fast.spef $(VIEWS)/
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner FINAL=$(FINAL) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
 	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(MODES); do \
+	  CORNER=typ MODE=$$mode SDC_ONLY=1 FINAL=$(FINAL) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
+	    > $(VIEWS)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
 	@ls -l $(VIEWS)
 

@@ -23,7 +23,15 @@ read_db $final.odb
 # The slow and fast copies carry sign-off's capacitance scale
 read_spef [expr {$corner eq "typ" ? "$final.spef" : "${final}_$corner.spef"}]
 set ::clock_tree_built 1
-read_sdc constraints/fdb_func.sdc
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_sdc constraints/fdb_$mode.sdc
+
+# Constraints of one mode alone, with the port delays that the tree gives
+if {[info exists ::env(SDC_ONLY)]} {
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  puts "VIEWS $views/${design}_$mode.sdc"
+  exit
+}
 
 # Drop the clock ports' driving cells
 # write_timing_model counts a clock port's driving cell into every arc, so the chip would see it twice.
@@ -38,3 +46,4 @@ if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "VIEWS $views/$design.lef"
 }
+
