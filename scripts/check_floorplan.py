@@ -340,6 +340,81 @@ def check_chains(design, flops):
     return failures
 
 
+# Revision B constraints
+
+REVB_SDC = {mode: CONFIG.parent.parent / "constraints" / f"fdb_revb_{mode}.sdc" for mode in ("func", "shift")}
+REVB_HOLD_UNCERTAINTY_NS = 0.06
+REVB_MAX_TRANSITION_NS = 0.8
+REVB_BAD_SDC = [
+    ("hold uncertainty back at 40 ps", "func", CONFIG.parent.parent / "tests" / "cases" / "fdb_revb_loose_hold.sdc"),
+    ("max transition back at 1.2 ns", "shift", CONFIG.parent.parent / "tests" / "cases" / "fdb_revb_loose_slew.sdc"),
+]
+
+
+def check_revision_b_sdc(paths=None):
+    """Hold each revision B SDC, with the files that it sources, to its hold uncertainty and max transition.
+
+    The last setting in reading order is the one that OpenSTA keeps, so each figure is taken from the last line
+    that sets it for every clock or for the design. A file that is missing or a source line that cannot be
+    followed is a failure.
+    """
+    source_line = re.compile(r"^\s*source\s+(?:\[file join \[file dirname \[info script\]\]\s+(\S+)\]|(\S+))\s*$")
+    failures = []
+
+    def lines(path, depth=0):
+        if depth > 4 or not path.is_file():
+            raise FileNotFoundError(path)
+        for line in path.read_text().splitlines():
+            match = source_line.match(line)
+            if match and match.group(1):
+                yield from lines(path.parent / match.group(1), depth + 1)
+            elif match and "/opt/signoff/" in match.group(2):
+                continue
+            elif match:
+                raise ValueError(f"{path}: cannot follow '{line.strip()}'")
+            else:
+                yield line
+
+    for mode, path in (paths or REVB_SDC).items():
+        found = len(failures)
+        try:
+            text = list(lines(Path(path)))
+        except (FileNotFoundError, ValueError) as error:
+            failures.append(("revb-sdc", f"{mode}: {error}"))
+            continue
+        hold = [float(m.group(1)) for m in (re.match(r"^\s*set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[all_clocks\]", line)
+                                           for line in text) if m]
+        loose_hold = [line for line in text if re.match(r"^\s*set_clock_uncertainty\s+-hold", line)
+                      and "[all_clocks]" not in line]
+        transition = [float(m.group(1)) for m in (re.match(r"^\s*set_max_transition\s+([\d.]+)\s+\[current_design\]", line)
+                                                 for line in text) if m]
+        loose_transition = [line for line in text if re.match(r"^\s*set_max_transition", line)
+                            and "[current_design]" not in line]
+        if not hold or hold[-1] < REVB_HOLD_UNCERTAINTY_NS:
+            failures.append(("revb-sdc", f"{mode}: hold uncertainty {hold[-1] if hold else 'not set'} ns, "
+                                         f"at least {REVB_HOLD_UNCERTAINTY_NS} ns needed"))
+        if not transition or transition[-1] > REVB_MAX_TRANSITION_NS:
+            failures.append(("revb-sdc", f"{mode}: max transition {transition[-1] if transition else 'not set'} ns, "
+                                         f"at most {REVB_MAX_TRANSITION_NS} ns allowed"))
+        for line in loose_hold + loose_transition:
+            failures.append(("revb-sdc", f"{mode}: a setting for some objects only: {line.strip()}"))
+        if len(failures) == found:
+            print(f"revision B {mode}: hold uncertainty {hold[-1]} ns, max transition {transition[-1]} ns ({path})")
+    return failures
+
+
+def test_revision_b_sdc():
+    """Each bad copy of a revision B SDC must fail; returns how many did not."""
+    missed = 0
+    for name, mode, path in REVB_BAD_SDC:
+        failures = check_revision_b_sdc({mode: path})
+        caught = any(kind == "revb-sdc" for kind, _ in failures)
+        print(f"{'PASS' if caught else 'FAIL'} {name}: expected 'revb-sdc' to fail, "
+              f"got {[message for _, message in failures] or 'no failure'}")
+        missed += not caught
+    return missed
+
+
 # Damage cases for the test mode
 
 def damage(design, edit):
@@ -401,7 +476,7 @@ def main():
     settings = read_settings()
     if args.mode == "check":
         print(f"checking {args.json} against flow/config.mk")
-        failures = check(design, settings)
+        failures = check(design, settings) + check_revision_b_sdc()
         for name, message in failures:
             print(f"FAIL {name}: {message}")
         if failures:
@@ -410,8 +485,8 @@ def main():
         return
 
     print(f"clean dump {args.json}")
-    clean = check(design, settings)
-    missed = 0
+    clean = check(design, settings) + check_revision_b_sdc()
+    missed = test_revision_b_sdc()
     if clean:
         print(f"FAIL the clean dump already fails: {clean[0]}")
         missed += 1
