@@ -106,3 +106,29 @@ proc check_supplies {{stage placed}} {
   }
   puts "FLOW supplies connected"
 }
+
+# Nets left open by the incremental route
+# The incremental detailed route also rips up and routes again neighbouring nets, the clock trunks with their
+# non-default rule among them (see destroy_rule_wires). As a guard, the layout is extracted in a session of its
+# own, scripts/spef_opens.py lists the nets whose resistor network leaves their pins apart, and their wires are
+# destroyed and routed again, with every net with a rule, until none is open or four rounds have run.
+proc open_nets {round} {
+  set db $::env(STAGE_DIR)/open_check.odb
+  set spef $::env(STAGE_DIR)/open_check_$round.spef
+  set list $::env(STAGE_DIR)/open_nets_$round.txt
+  write_db $db
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract_open_$round.log 2>@1
+  puts [exec python3 [file dirname $::env(FLOW_DIR)]/scripts/spef_opens.py $spef $list]
+  set names {}
+  set file [open $list]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      lappend names [lindex [split $line " "] 0]
+    }
+  }
+  close $file
+  file delete $db $spef
+  return $names
+}

@@ -36,22 +36,6 @@ proc summary {file} {
   tee -append -file $file {report_wns -min}
   tee -append -file $file {report_tns -min}
 }
-# Wires of the nets with a non-default rule
-# The incremental detailed route rips up and routes again the neighbours of the nets it routes, and a clock
-# net with the trunk's rule that it only disturbs can come back in pieces with no router marker: 113 in build
-# f4 (commit 77bfaa2 flow). A net whose wires were destroyed first is routed from scratch and came back whole
-# in every trial (runs/signoff_f4.rst). Every net with a rule is therefore routed from scratch in each
-# incremental route of this stage. Called between global_route -start_incremental and -end_incremental.
-proc destroy_rule_wires {} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
 
 # The routed layout is extracted in a session of its own (see extract.tcl)
 set ::env(EXTRACT_DB) $::env(BUILD)/route/$::env(DESIGN)_route.odb
@@ -61,25 +45,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $reports/before.spef
 }
 summary $reports/summary_before.rpt
-
-# Snapshot of every instance, to find what the repair adds, resizes or moves
-# A cell counts as changed when its master, place, orientation or any pin's net differs: pin swaps change
-# the nets on a cell that does not move.
-proc cell_state {inst} {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return $state
-}
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [cell_state $inst]
-  }
-  return $state
-}
 
 # Repair
 # Fill is taken out so that new cells find room; the router's global state is kept for incremental routing.
@@ -168,30 +133,6 @@ while {[check_antennas] > 0 && $round < 3} {
 puts "FLOW antenna repair rounds on the routed wires: $round"
 
 # Nets left open by the incremental route
-# The incremental detailed route also rips up and routes again neighbouring nets, the clock trunks with their
-# non-default rule among them (see destroy_rule_wires). As a guard, the layout is extracted in a session of its
-# own, scripts/spef_opens.py lists the nets whose resistor network leaves their pins apart, and their wires are
-# destroyed and routed again, with every net with a rule, until none is open or four rounds have run.
-proc open_nets {round} {
-  set db $::env(STAGE_DIR)/open_check.odb
-  set spef $::env(STAGE_DIR)/open_check_$round.spef
-  set list $::env(STAGE_DIR)/open_nets_$round.txt
-  write_db $db
-  set ::env(EXTRACT_DB) $db
-  set ::env(EXTRACT_SPEF) $spef
-  exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract_open_$round.log 2>@1
-  puts [exec python3 [file dirname $::env(FLOW_DIR)]/scripts/spef_opens.py $spef $list]
-  set names {}
-  set file [open $list]
-  foreach line [split [read $file] \n] {
-    if {$line ne ""} {
-      lappend names [lindex [split $line " "] 0]
-    }
-  }
-  close $file
-  file delete $db $spef
-  return $names
-}
 set round 0
 set open [open_nets $round]
 while {[llength $open] && $round < 4} {

@@ -160,3 +160,39 @@ proc release_fixed_cells {} {
   }
   return $released
 }
+
+# Wires of the nets with a non-default rule
+# The incremental detailed route rips up and routes again the neighbours of the nets it routes, and a clock
+# net with the trunk's rule that it only disturbs can come back in pieces with no router marker: 113 in build
+# f4 (commit 77bfaa2 flow). A net whose wires were destroyed first is routed from scratch and came back whole
+# in every trial (runs/signoff_f4.rst). Every net with a rule is therefore routed from scratch in each
+# incremental route of this stage. Called between global_route -start_incremental and -end_incremental.
+proc destroy_rule_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Snapshot of every instance, to find what the repair adds, resizes or moves
+# A cell counts as changed when its master, place, orientation or any pin's net differs: pin swaps change
+# the nets on a cell that does not move.
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [cell_state $inst]
+  }
+  return $state
+}
