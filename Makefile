@@ -19,7 +19,7 @@ PIN      := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PIN) openroad -no_init -exit
 YOSYS    := $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -27,9 +27,10 @@ all: place
 
 # Stage stamps
 # A stage runs again when the content of its inputs changes, not their dates. inputs.sha is rewritten only
-# when the hash of the stage's files, settings and previous stage differs, and done is a copy of it.
+# when the hash of the stage's files, settings and previous stage differs, and done is a copy of it. A stage
+# of another build folder names that folder as the last argument.
 define stage_inputs
-$(BUILD)/$(1)/inputs.sha: $(3) FORCE
+$(or $(5),$(BUILD))/$(1)/inputs.sha: $(3) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) $(3); echo "$(foreach name,$(COMMON_VARS) $(4),$(name)=$($(name)))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "FLOW $(1) inputs changed"; fi
@@ -39,14 +40,14 @@ endef
 define run_stage
 	@echo "FLOW $(1) started"
 	@start=$$(date +%s); \
-	if STAGE_DIR=$(BUILD)/$(1) $(2) > $(BUILD)/$(1)/$(1).log 2>&1; then \
-	  echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
-	  grep '^FLOW' $(BUILD)/$(1)/$(1).log || true; \
-	  echo "FLOW $(1) done in $$(cat $(BUILD)/$(1)/runtime.txt)"; \
+	if STAGE_DIR=$(or $(3),$(BUILD))/$(1) $(2) > $(or $(3),$(BUILD))/$(1)/$(1).log 2>&1; then \
+	  echo "$$(( $$(date +%s) - start )) s" > $(or $(3),$(BUILD))/$(1)/runtime.txt; \
+	  grep '^FLOW' $(or $(3),$(BUILD))/$(1)/$(1).log || true; \
+	  echo "FLOW $(1) done in $$(cat $(or $(3),$(BUILD))/$(1)/runtime.txt)"; \
 	else \
-	  tail -30 $(BUILD)/$(1)/$(1).log; echo "FLOW $(1) FAILED, see $(BUILD)/$(1)/$(1).log"; exit 1; \
+	  tail -30 $(or $(3),$(BUILD))/$(1)/$(1).log; echo "FLOW $(1) FAILED, see $(or $(3),$(BUILD))/$(1)/$(1).log"; exit 1; \
 	fi
-	@cp $(BUILD)/$(1)/inputs.sha $(BUILD)/$(1)/done
+	@cp $(or $(3),$(BUILD))/$(1)/inputs.sha $(or $(3),$(BUILD))/$(1)/done
 endef
 
 # Files and settings that each stage reads
@@ -227,8 +228,73 @@ views: finish
 	done
 	@ls -l $(VIEWS)
 
-eco:
-	@echo "make eco: the revision B ECO stage is not part of the flow yet"; exit 1
+# Revision B ECO on revision A's final database
+# The stage reads $(BUILD)/finish without building it, so that it can start from a finished build of another
+# folder: run make finish first. Its stamp holds the finish stage's, so a new final database runs it again.
+ECO_BUILD       ?= $(BUILD)_revb
+REVB_FUNC_SDC   := constraints/fdb_revb_func.sdc
+REVB_SHIFT_SDC  := constraints/fdb_revb_shift.sdc
+ECO_ROUNDS      ?= 2
+ECO_SLEW_MARGIN ?= 10
+ECO_FINAL       := $(ECO_BUILD)/eco/$(DESIGN)_revb_final
+export ECO_ROUNDS ECO_SLEW_MARGIN
+ECO_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS ECO_ROUNDS ECO_SLEW_MARGIN
+$(eval $(call stage_inputs,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py \
+  scripts/stream_gds.py $(TCL_COMMON) $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) constraints/fdb_shift.sdc \
+  $(BUILD)/finish/done,,$(ECO_VARS),$(ECO_BUILD)))
+$(ECO_BUILD)/eco/done: $(ECO_BUILD)/eco/inputs.sha
+	@test -f $(FINAL).odb || { echo "$(FINAL).odb is missing: run make finish first"; exit 1; }
+	$(call run_stage,eco,FUNC_SDC=$(REVB_FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/eco.tcl,$(ECO_BUILD))
+	$(PIN) $(PYTHON) scripts/stream_gds.py $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_BUILD)/eco/run > $(ECO_BUILD)/eco/gds.log 2>&1 \
+	  || { rm -f $(ECO_BUILD)/eco/done; tail -20 $(ECO_BUILD)/eco/gds.log; exit 1; }
+	@grep '^FLOW' $(ECO_BUILD)/eco/gds.log
+
+eco: $(ECO_BUILD)/eco/done
+
+# Revision B's own checks on the ECO's layout
+# The same scripts as revision A's, with revision B's constraints, and the share of cells that the ECO moved.
+REVB_OWN        := $(ECO_BUILD)/own
+REVB_OWN_CHECKS := clock_tree hold_buffers utilization scan_shift four_state eco_moved
+$(REVB_OWN)/clock_tree.txt: $(ECO_BUILD)/eco/done scripts/clock_tree.tcl scripts/clock_tree.py
+	@mkdir -p $(@D)
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode CORNER=$$corner FINAL=$(ECO_FINAL) SDC_PREFIX=constraints/fdb_revb_ OUT=$(@D)/clock_$${mode}_$${corner}.tsv \
+	    $(OPENROAD) scripts/clock_tree.tcl > $(@D)/clock_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(@D)/clock_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_tree.py $(@D)/clock_*.tsv > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+$(REVB_OWN)/hold_buffers.txt $(REVB_OWN)/utilization.txt: $(REVB_OWN)/%.txt: $(ECO_BUILD)/eco/done scripts/layout_figures.py
+	@mkdir -p $(@D)
+	$(PIN) openroad -python -exit scripts/layout_figures.py $(ECO_FINAL).odb $* > $@.new; status=$$?; cat $@.new; \
+	  mv $@.new $@; exit $$status
+
+$(REVB_OWN)/scan_shift.txt: $(ECO_BUILD)/eco/done scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/clock_gate_model.v
+	@mkdir -p $(@D)
+	$(PIN) python3 scripts/scan_shift.py $(ECO_FINAL).v $(BUILD)/scan/chains.txt $(@D)/scan_shift > $@.new; \
+	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+$(REVB_OWN)/four_state.txt: $(ECO_BUILD)/eco/done scripts/four_state_tb.v scripts/four_state.sh
+	@mkdir -p $(@D)
+	$(PIN) scripts/four_state.sh $(ECO_FINAL).v $(@D)/four_state > $@.new; status=$$?; cat $@.new; mv $@.new $@; \
+	  exit $$status
+
+$(REVB_OWN)/eco_moved.txt: $(ECO_BUILD)/eco/done scripts/eco_moved.py
+	@mkdir -p $(@D)
+	$(PIN) openroad -python -exit scripts/eco_moved.py $(FINAL).odb $(ECO_FINAL).odb > $@.new; status=$$?; cat $@.new; \
+	  mv $@.new $@; exit $$status
+
+own-checks-revb: eco
+	@failed=0; \
+	for check in $(REVB_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -k $(REVB_OWN)/$$check.txt; then echo "OWN revb $$check PASS"; \
+	  elif grep -q "^revb:$$check " signoff/pending; then echo "OWN revb $$check OPEN (listed in signoff/pending)"; \
+	  else echo "OWN revb $$check FAIL"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
+# The moved-cell check on a database against itself, then on a copy with 4% of its cells moved, which must fail
+check-eco-moved-test: $(BUILD)/place/done
+	$(PIN) openroad -python -exit scripts/eco_moved.py --test $(BUILD)/place/$(DESIGN)_placed.odb
 
 # Sign-off's early checks on the placed database
 early: $(BUILD)/place/done
@@ -267,7 +333,7 @@ mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # Continuous integration
-CI_STEPS := bench mutants check-spef-opens-test place check-floorplan check-floorplan-test early
+CI_STEPS := bench mutants check-spef-opens-test place check-floorplan check-floorplan-test check-eco-moved-test early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -4,6 +4,297 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 read_kit
+read_db $::env(BUILD)/finish/$::env(DESIGN)_final.odb
+set ::clock_tree_built 1
+read_constraints
+set_rc
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Stop until the ECO stage is written
-error "the revision B ECO starts from the routed database, which the flow does not build yet"
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)
+set design $::env(DESIGN)
+puts "FLOW fixed standard cells released: [release_fixed_cells]"
+
+# Frozen cells
+# Macros, registers and every cell on a clock net (tree buffers, clock gates, dummy loads) keep their master,
+# place and clock pins. dont_touch on a register would also stop buffering in front of its data pin
+# (ODB-1211, then RSZ-3006), so registers and clock gates are kept by barring their masters instead. The
+# repairs leave clock nets alone.
+set frozen [dict create]
+foreach inst [$block getInsts] {
+  set keep [[$inst getMaster] isBlock]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    dict set frozen [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+foreach cell [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  dict set frozen [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set_dont_use [get_lib_cells {*/sg13g2_df* */sg13g2_sdf* */sg13g2_dlh* */sg13g2_dll* */sg13g2_lgcp* */sg13g2_slgcp*}]
+set pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "FLOW frozen: [dict size $frozen] macros, registers and clock cells, [llength $pins] pins"
+
+# Stop on a change to a frozen cell or a pin
+proc check_frozen {} {
+  global frozen pins block
+  set changed {}
+  dict for {name state} $frozen {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changed "$name removed"
+    } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $state} {
+      lappend changed "$name resized or moved"
+    }
+  }
+  set now {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    lappend now [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$now ne $pins} {
+    lappend changed "pins differ"
+  }
+  if {[llength $changed]} {
+    error "frozen cells or pins changed:\n[join [lrange $changed 0 19] \n]"
+  }
+  puts "FLOW frozen cells and pins unchanged"
+}
+
+# Parasitics as sign-off extracts them
+# The extraction session sets the technology LEF's cut resistances, as sign-off does, and sign-off scales
+# the nominal capacitance by 1.12 at the slow corner and 0.88 at the fast one through the SPEF's C_UNIT.
+set ::env(EXTRACT_CUT_OHMS) "Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2"
+set cap_scale [dict create slow 1.12 fast 0.88]
+proc extract {database prefix} {
+  global cap_scale
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $prefix.spef
+  exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $prefix.extract.log 2>@1
+  dict for {corner scale} $cap_scale {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $prefix.spef > ${prefix}_$corner.spef
+    if {[exec grep -m1 {^\*C_UNIT} ${prefix}_$corner.spef] ne "*C_UNIT $scale PF"} {
+      error "${prefix}_$corner.spef: capacitance unit not scaled"
+    }
+  }
+}
+
+# Time both modes in sessions of their own, and return the figures
+# Each line of the result is MODE CORNER followed by figures (see eco_timing.tcl).
+proc time_modes {database prefix} {
+  set figures {}
+  foreach mode {func shift} {
+    set ::env(TIMING_DB) $database
+    set ::env(TIMING_SPEF_PREFIX) $prefix
+    set ::env(TIMING_SDC) [string map [list _func _$mode] $::env(FUNC_SDC)]
+    set ::env(TIMING_MODE) $mode
+    set ::env(TIMING_OUT) ${prefix}_$mode.txt
+    exec openroad -no_init -exit $::env(FLOW_DIR)/eco_timing.tcl > ${prefix}_$mode.log 2>@1
+    set file [open ${prefix}_$mode.txt]
+    append figures [read $file]
+    close $file
+  }
+  return $figures
+}
+
+# Figures of a timing result by mode, corner and name
+proc figure {figures mode corner side name} {
+  foreach line [split $figures \n] {
+    if {[lrange $line 0 2] eq [list $mode $corner $side] && [set index [lsearch $line $name]] >= 0} {
+      return [lindex $line [expr {$index + 1}]]
+    }
+    if {$side eq "" && [lrange $line 0 2] eq [list $mode $corner $name]} {
+      return [lindex $line 3]
+    }
+  }
+  error "no figure $name for $mode $corner $side"
+}
+
+# Misses that the ECO repairs: hold at either corner, slew and load in either mode
+proc misses {figures} {
+  set count 0
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      incr count [figure $figures $mode $corner min failing]
+      incr count [figure $figures $mode $corner "" slew_pins]
+      incr count [figure $figures $mode $corner "" load_pins]
+    }
+  }
+  return $count
+}
+
+# Setup at the slow corner against revision A's database in both modes
+# The ECO must leave no endpoint failing that passed before, and the worst slack no worse.
+proc setup_problems {figures start} {
+  set problems {}
+  foreach mode {func shift} {
+    set wns [figure $figures $mode slow max wns]
+    set failing [figure $figures $mode slow max failing]
+    set start_wns [figure $start $mode slow max wns]
+    set start_failing [figure $start $mode slow max failing]
+    puts "FLOW setup $mode slow: WNS $wns ns, $failing failing (revision A's database: $start_wns ns, $start_failing)"
+    if {$wns < min(0.0, $start_wns) - 0.005 || $failing > $start_failing} {
+      lappend problems "setup in mode $mode at the slow corner went from $start_wns ns ($start_failing failing) to $wns ns ($failing failing)"
+    }
+  }
+  return $problems
+}
+
+# Route the nets of every added, resized or moved cell, with every net with a rule
+proc route_changes {before round} {
+  global block reports
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      incr changed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW round $round: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+  puts "FLOW round $round: nets with a non-default rule routed again: [destroy_rule_wires]"
+  global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
+  detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Rounds
+# Each round extracts and times the database, repairs slew, load and hold with buffers and sizing, legalizes
+# only the changed cells, routes their nets, repairs antennas, routes open nets again and fills.
+set rounds $::env(ECO_ROUNDS)
+set database $::env(BUILD)/finish/${design}_final.odb
+set round 0
+extract $database $reports/round_0
+set start [time_modes $database $reports/round_0]
+set figures $start
+set problems {}
+puts "FLOW revision A's database under revision B's constraints:\n$start"
+while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
+  incr round
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/round_[expr {$round - 1}]_$corner.spef
+  }
+
+  # Repair slew and load, then hold, in both modes
+  # Case analysis is lifted so that shift paths are repaired too.
+  remove_fillers
+  global_route -start_incremental
+  set before [snapshot]
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_mode]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Legalize the new and resized cells only
+  # A cell whose pins only moved to new nets keeps its size and place, and is locked too.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  check_frozen
+  route_changes $before $round
+
+  # Repair antennas on the rerouted wires
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas -iterations 5 -ratio_margin 20
+    global_route -start_incremental
+    destroy_rule_wires
+    global_route -end_incremental -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
+    detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  }
+  puts "FLOW round $round: antenna repair rounds: $antenna_round"
+
+  # Route open nets again
+  set open_round 0
+  set open [open_nets $round.$open_round]
+  while {[llength $open] && $open_round < 4} {
+    incr open_round
+    global_route -start_incremental
+    foreach name $open {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    destroy_rule_wires
+    global_route -end_incremental -congestion_report_file $reports/congestion_${round}_open_$open_round.rpt
+    detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    set open [open_nets $round.$open_round]
+  }
+  if {[llength $open]} {
+    error "round $round: [llength $open] nets still open after $open_round rounds: [lrange $open 0 9]"
+  }
+  puts "FLOW round $round: open nets routed again in $open_round rounds"
+
+  # Fill, supplies, and the round's timing
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set database $reports/round_$round.odb
+  write_db $database
+  extract $database $reports/round_$round
+  set figures [time_modes $database $reports/round_$round]
+  puts "FLOW round $round figures:\n$figures"
+  set problems [setup_problems $figures $start]
+  set file [open $reports/route_drc_$round.rpt]
+  puts "FLOW round $round: detailed route markers: [regexp -all -line {^violation type:} [read $file]]"
+  close $file
+}
+if {[misses $figures] > 0} {
+  puts "FLOW misses left after $round rounds: [misses $figures]"
+}
+
+# Final database, DEF, netlist, constraints and parasitics
+check_supplies
+check_frozen
+check_antennas -report_file $reports/antenna.rpt
+set final $reports/${design}_revb_final
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS)] $final.v
+write_sdc -no_timestamp $final.sdc
+file copy -force $reports/round_$round.spef $final.spef
+set file [open $reports/figures.txt w]
+puts -nonewline $file $figures
+close $file
+puts "FLOW ECO written to $final after $round rounds"
+if {[llength $problems]} {
+  error [join $problems \n]
+}

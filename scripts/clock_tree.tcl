@@ -20,7 +20,7 @@ read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
 read_db $final.odb
 read_spef $final.spef
 set ::clock_tree_built 1
-read_sdc constraints/fdb_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/fdb_"}]$mode.sdc
 puts "CLOCK $mode $corner: views read"
 
 # Every sink: register and SRAM clock pins that a clock reaches
