@@ -153,15 +153,32 @@ proc setup_problems {figures start} {
   return $problems
 }
 
-# Route the nets of every added, resized or moved cell, with every net with a rule
-proc route_changes {before round} {
+# Pins of every signal net, to find the nets whose pins changed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Route again the nets whose pins changed or moved, with every net with a rule
+# A load that only moved to a new buffer's net keeps its place, so its other nets keep their wires.
+proc route_changes {before before_pins round} {
   global block reports
   set touched [dict create]
-  set changed 0
+  set placed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-      incr changed
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange [cell_state $inst] 0 3]} {
+      incr placed
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -170,12 +187,17 @@ proc route_changes {before round} {
       }
     }
   }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "FLOW round $round: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+  puts "FLOW round $round: $placed cells added, resized or moved, [dict size $touched] nets routed again"
   puts "FLOW round $round: nets with a non-default rule routed again: [destroy_rule_wires]"
   global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
   detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
@@ -203,6 +225,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
+  set before_pins [net_pins]
   unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_mode]
@@ -227,7 +250,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
   }
   check_placement -verbose
   check_frozen
-  route_changes $before $round
+  route_changes $before $before_pins $round
 
   # Repair antennas on the rerouted wires
   set antenna_round 0
