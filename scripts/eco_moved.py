@@ -61,14 +61,16 @@ def self_test(path):
     if not report(same) or same["moved"] or same["added"] or same["removed"] or same["resized"]:
         sys.exit("self-test: a database compared with itself did not pass clean")
 
-    print("self-test: every 25th standard cell moved by one site")
+    print("self-test: every 25th placed standard cell moved by one site")
     site = damaged.getRows()[0].getSite().getWidth()
     shifted = 0
-    for index, inst in enumerate(sorted(damaged.getInsts(), key=lambda inst: inst.getName())):
-        if index % 25 == 0 and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(FILL_PREFIX):
-            x, y = inst.getLocation()
-            inst.setLocation(x + site, y)
-            shifted += 1
+    movable = [inst for inst in sorted(damaged.getInsts(), key=lambda inst: inst.getName())
+               if inst.getMaster().getType() == "CORE" and inst.getPlacementStatus() == "PLACED"
+               and not inst.getMaster().getName().startswith(FILL_PREFIX)]
+    for inst in movable[::25]:
+        x, y = inst.getLocation()
+        inst.setLocation(x + site, y)
+        shifted += 1
     print(f"self-test: {shifted} cells shifted")
     if report(compare(cells(before), cells(damaged))):
         sys.exit("self-test: the damaged copy passed, and must not")

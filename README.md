@@ -94,9 +94,10 @@ The test command, which CI runs:
 
 It runs `make ci`: the bench with coverage and mutants, the routed repair's open-net finder
 (`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
-placement with the flow's checks, the floorplan check and its bad-input test, and `signoff run --early` on the
-placed database. A clean checkout of commit 77b33e0 (later commits add a run record and this line only)
-ran as CI runs it (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 697 s. Other targets:
+placement with the flow's checks, the floorplan check and its bad-input test (revision B's SDC figures among
+them), the ECO's moved-cell check on the placed database and on a copy with 4% of its cells moved, and
+`signoff run --early` on the placed database. A clean checkout of commit 77b33e0, before the moved-cell step,
+ran as CI runs it (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 697 s. The moved-cell step has not run in CI yet. Other targets:
 
 | Target | Does |
 |---|---|
@@ -105,6 +106,9 @@ ran as CI runs it (CI=true, empty HOME): "8 passed, 0 failed", its steps taking 
 | `make signoff` | every stage to GDS, then the project's own scripts and `signoff run signoff/fdb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make model` | Python model self-test, vectors check and the Murphi models |
+| `make eco` | revision B's ECO on `$(BUILD)/finish/fdb_final.odb` into `$(ECO_BUILD)/eco/` (default `build/fdb_revb`), see `runs/eco_f5.rst` |
+| `make own-checks-revb` | the project's own checks on revision B's layout, with the share of cells that the ECO moved |
+| `make check-eco-moved-test` | the moved-cell check on a database against itself, then on a copy with 4% moved, which must fail |
 
 Each stage saves its database and runs again only when the content of its inputs changes. OpenROAD reads a stage's
 script as it runs, so a script must not be edited while its stage runs: build f5's route stage read the last
