@@ -21,7 +21,7 @@ read_db $final.odb
 # The slow and fast copies carry sign-off's capacitance scale
 read_spef [expr {$corner eq "typ" ? "$final.spef" : "${final}_$corner.spef"}]
 set ::clock_tree_built 1
-read_sdc constraints/fdb_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/fdb_"}]$mode.sdc
 puts "CLOCK $mode $corner: views read"
 
 # Every sink: register and SRAM clock pins that a clock reaches
