@@ -117,7 +117,7 @@ module fdb_tb;
   initial begin
     @(run_start);
     if (run_id == 4) begin
-      watchdog_cycles = 150000;
+      watchdog_cycles = 200000;
       start_resets();
       test_hazards();
       finish_run();

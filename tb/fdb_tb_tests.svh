@@ -530,6 +530,9 @@
       audit(movers);
     end
 
+    step("case crowded-queue: deletes and raw writes against a station's moves with the pending queue nearly full");
+    crowded_queue_case(64, 16);
+
     bg_mode = 0;
     audit(pool);
     h_settings(10'h3FF, 1'b1, DEFAULT_PERIOD, response);
@@ -598,6 +601,173 @@
       wait_init();
     end
     drain(4);
+  endtask
+
+  // Host commands against a station's moves while the pending queue is nearly full. A flush of an unused port
+  // takes write slots until the queue fills. Every frame that follows moves its station, so learns issue only
+  // as fast as they arrive and the queue stays nearly full after the flush, and the entries of the queue take
+  // turns holding the youngest pending move. Each command waits a random number of cycles, so it meets the
+  // queue at a random point of that rotation.
+  bit         crowd_on = 0;
+  bit         crowd_loose = 0;
+  bit         crowd_first_only = 1;
+  key_t       crowd_keys [2];
+  logic [3:0] crowd_ports [2];
+  longint     crowd_times [$];
+  int         crowd_sent = 0;
+
+  // Frames of station 0 only (crowd_first_only set), else of station 1 with station 0 at the times queued
+  task automatic crowd_frames();
+    int k;
+    logic [3:0] port;
+    allow_t allow;
+    while (crowd_on) begin
+      if (frame_queue.size() < 2) begin
+        k = 1;
+        if (crowd_first_only) k = 0;
+        if (crowd_times.size() > 0 && crowd_times[0] <= cyc) begin
+          k = 0;
+          void'(crowd_times.pop_front());
+        end
+        port = (crowd_ports[k] == 4'(1 + 4 * k)) ? 4'(2 + 4 * k) : 4'(1 + 4 * k);
+        allow = allow_hit(crowd_ports[k]);
+        if (crowd_loose && k == 0) allow.ok_miss = 1;
+        void'(send_frame_allow(port, crowd_keys[k][53:48], crowd_keys[k][47:0], crowd_keys[k][47:0], allow));
+        crowd_ports[k] = port;
+        crowd_sent++;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Read a way without the model
+  task automatic read_way(int t, int b, int w, output word_t word);
+    host_request_t request;
+    response_t response;
+    request = host_request(OP_READ);
+    request.table_id = t;
+    request.bucket = b;
+    request.way = w;
+    request.use_model = 0;
+    host_run(request, response);
+    word = response.data;
+  endtask
+
+  // Station 0 moves between ports 1 and 2, station 1 between ports 5 and 6 in way 4 of its bucket of table B.
+  // Deletes of an absent key, with INDEX at station 0's way, must leave every frame a hit. A raw write of an
+  // empty word over station 0's way, between one frame of the station and the next few, must stay, and the
+  // station must stay stored once.
+  task automatic crowded_queue_case(int deletes, int writes);
+    key_t absent;
+    response_t response;
+    host_request_t request;
+    int t;
+    int b;
+    int w;
+    int copies;
+    int lost;
+    word_t word;
+    longint start;
+    longint at;
+
+    bg_stop();
+    drain(4);
+    for (int k = 0; k < 2; k++) crowd_keys[k] = model.key_for(6'd12, spare_bucket(), spare_bucket());
+    absent = model.key_for(6'd12, spare_bucket(), spare_bucket());
+    void'(learn(crowd_keys[0], 4'd1));
+    drain(30);
+    h_write(1, hash_b(crowd_keys[1]), 4, make_entry(crowd_keys[1], 4'd5, 1'b0), response);
+    crowd_ports = '{4'd1, 4'd5};
+    crowd_sent = 0;
+    crowd_first_only = 1;
+    void'(model.m_find(crowd_keys[0], cyc, t, b, w));
+    h_read(t, b, w, response);
+    // aging off, so no sweep holds entries back and the frames can take every entry the queue lets them
+    h_settings(10'h3FF, 1'b0, DEFAULT_PERIOD, response);
+    start = cyc;
+    lost = 0;
+    crowd_on = 1;
+    fork
+      crowd_frames();
+      begin
+        h_flush(4'd9, 1'b0, response);
+        $display("  flush done after %0d cycles, %0d frames", cyc - start, crowd_sent);
+
+        // deletes of an absent key
+        request = host_request(OP_DELETE);
+        request.key = absent;
+        request.use_model = 0;
+        for (int i = 0; i < deletes; i++) begin
+          core_cycles(rnd_range(0, 40));
+          host_run(request, response);
+          if (response.status[2] !== 1'b0) fail("crowded queue: delete found an absent key");
+        end
+        $display("  %0d deletes done, %0d frames", deletes, crowd_sent);
+
+        // raw writes of an empty word over station 0's way, with station 1 keeping the queue full
+        crowd_loose = 1;
+        crowd_first_only = 0;
+        for (int i = 0; i < writes; i++) begin
+          write_index(t, b, w);
+          write_data('0);
+          core_cycles(rnd_range(0, 40));
+          at = cyc;
+          crowd_times = '{at, at + 27, at + 33, at + 39};
+          request = host_request(OP_WRITE);
+          request.table_id = t;
+          request.bucket = b;
+          request.way = w;
+          request.data = '0;
+          request.use_model = 0;
+          request.target = at + 10;
+          host_run(request, response);
+          read_way(t, b, w, word);
+          if (word !== '0)
+            fail($sformatf("crowded queue: way %0d/%0d/%0d holds %h after a raw write of an empty word", t, b, w, word));
+          // find the station again; its next frame learns it when it is gone
+          while (crowd_times.size() > 0) core_cycles(1);
+          core_cycles(60);
+          request = host_request(OP_LOOKUP);
+          request.key = crowd_keys[0];
+          request.use_model = 0;
+          host_run(request, response);
+          if (response.status[2] === 1'b1) begin
+            t = response.result[12];
+            b = response.result[8:0];
+            w = response.result[11:9];
+          end else begin
+            lost++;
+            crowd_times = '{cyc};
+            core_cycles(60);
+            host_run(request, response);
+            t = response.result[12];
+            b = response.result[8:0];
+            w = response.result[11:9];
+          end
+        end
+        crowd_on = 0;
+      end
+    join
+    drain(30);
+    crowd_loose = 0;
+    $display("  %0d frames in %0d cycles, station 0 not learned again after %0d of %0d raw writes", crowd_sent,
+             cyc - start, lost, writes);
+
+    // station 0 is stored once in its two buckets, and nothing else is written there
+    copies = 0;
+    for (int table_id = 0; table_id < 2; table_id++) begin
+      b = (table_id == 0) ? hash_a(crowd_keys[0]) : hash_b(crowd_keys[0]);
+      for (int way = 0; way < 6; way++) begin
+        read_way(table_id, b, way, word);
+        if (is_live(word) && word[53:0] == crowd_keys[0]) copies++;
+        else if (word !== '0) fail($sformatf("crowded queue: way %0d/%0d/%0d holds %h", table_id, b, way, word));
+      end
+    end
+    if (copies != 1) fail($sformatf("crowded queue: station stored %0d times", copies));
+
+    // clear the stations, whose moves the model did not follow, with a core reset
+    core_reset(2);
+    wait_init();
   endtask
 
   // Host commands racing traffic (DR-4, review cases 2 and 4, DR-8)
@@ -950,6 +1120,60 @@
     guard_end();
   endtask
 
+  // A host command in the write slots of full-rate frames from a known station to itself, so the command and
+  // every frame take their answer from the frame just ahead of them.
+  // kind 0: lookup of the station, which must find it.
+  // kind 1: delete of an absent key, with INDEX left at the station's way from a read.
+  task automatic carried_trial(int kind, int offset);
+    key_t x;
+    key_t absent;
+    response_t response;
+    host_request_t request;
+    longint target;
+    int ids [$];
+    int t;
+    int b;
+    int w;
+    string name;
+
+    name = (kind == 0) ? "lookup of the station" : "delete of another key";
+    bg_stop();
+    x = model.key_for(6'd5, spare_bucket_host(), spare_bucket_host());
+    guard_key(x);
+    void'(learn(x, 4'd4));
+    drain(30);
+    void'(model.m_find(x, cyc, t, b, w));
+    h_read(t, b, w, response);
+    if (kind == 0) begin
+      request = host_request(OP_LOOKUP);
+      request.key = x;
+    end else begin
+      absent = model.key_for(6'd5, spare_bucket_host(), spare_bucket_host());
+      request = host_request(OP_DELETE);
+      request.key = absent;
+    end
+    target = cyc + 320;
+    request.target = target;
+    for (int i = 0; i < 48; i++)
+      ids.push_back(send_frame_allow(4'd4, x[53:48], x[47:0], x[47:0], allow_hit(4'd4), target + offset - 72 + 3 * i));
+    host_run(request, response);
+    drain(4);
+    if (kind == 0 && response.status[2] !== 1'b1)
+      fail($sformatf("%s, offset %0d: lookup missed the station", name, offset));
+    if (kind == 1 && response.status[2] !== 1'b0)
+      fail($sformatf("%s, offset %0d: delete found an absent key", name, offset));
+    // check that the frames kept the full rate around the command's data word
+    for (int i = 1; i < ids.size(); i++)
+      if (accept_cycle.exists(ids[i]) && accept_cycle.exists(ids[i - 1]) && accept_cycle[ids[i]] > target - 40
+          && accept_cycle[ids[i]] < target + 40 && accept_cycle[ids[i]] - accept_cycle[ids[i - 1]] != 3)
+        fail($sformatf("bench timing: %s, offset %0d: frames %0d cycles apart near the command", name, offset,
+                       accept_cycle[ids[i]] - accept_cycle[ids[i - 1]]));
+    $display("  %s, offset %0d: found %b", name, offset, response.status[2]);
+    void'(probe(x));
+    drain(4);
+    guard_end();
+  endtask
+
   // Flush of one port and then of all ports, with way 5 of table A holding entries that must stay
   task automatic flush_way5_case();
     key_t kept_static;
@@ -1126,6 +1350,12 @@
 
     step("case model-host-delete-ahead-of-learn: delete just behind the learn of its key, full rate");
     for (int offset = -4; offset <= 12; offset += 2) window_trial(2, offset);
+
+    step("case carried-host-answer: lookup of a station and delete of another key between its full-rate frames");
+    for (int offset = 0; offset < 2; offset++) begin
+      carried_trial(0, offset);
+      carried_trial(1, offset);
+    end
 
     step("case raw-write-new-station: frame from a new station around the raw write of its way, full rate");
     for (int offset = 4; offset <= 14; offset++) raw_station_trial(offset);
