@@ -111,6 +111,7 @@ module fdb #(
   logic        hop_valid;
   logic        hop_ready;
   logic [2:0]  hop_kind;
+  logic        hop_raw;
   logic [53:0] hop_key;
   logic        hop_table;
   logic [8:0]  hop_bucket;
@@ -163,6 +164,7 @@ module fdb #(
     .hop_valid       (hop_valid),
     .hop_ready       (hop_ready),
     .hop_kind        (hop_kind),
+    .hop_raw         (hop_raw),
     .hop_key         (hop_key),
     .hop_table       (hop_table),
     .hop_bucket      (hop_bucket),
@@ -193,8 +195,8 @@ module fdb #(
   logic        result_room;
   logic        intake_want;
   logic        intake_grant;
-  logic        host_raw_swept;
-  logic [5:0]  host_way_bit;
+  logic [5:0]  host_target_a;
+  logic [5:0]  host_target_b;
   logic [8:0]  expiry_bucket;
   logic [53:0] hash_key;
   logic        host_want;
@@ -265,6 +267,7 @@ module fdb #(
     .hop_valid        (hop_valid),
     .hop_ready        (hop_ready),
     .hop_kind         (hop_kind),
+    .hop_raw          (hop_raw),
     .hop_key          (hop_key),
     .hop_table        (hop_table),
     .hop_bucket       (hop_bucket),
@@ -274,8 +277,8 @@ module fdb #(
     .hop_static       (hop_static),
     .hop_all          (hop_all),
     .hdone            (hdone),
-    .host_raw_swept   (host_raw_swept),
-    .host_way_bit     (host_way_bit),
+    .host_target_a    (host_target_a),
+    .host_target_b    (host_target_b),
     .sweep_bucket     (expiry_bucket),
     .host_want        (host_want),
     .host_reserved    (host_reserved),
@@ -566,8 +569,8 @@ module fdb #(
     .match_index         (match_index),
     .bucket_vec_a        (bucket_vec_a),
     .bucket_vec_b        (bucket_vec_b),
-    .host_raw_swept      (host_raw_swept),
-    .host_way_bit        (host_way_bit),
+    .host_target_a       (host_target_a),
+    .host_target_b       (host_target_b),
     .host_kind           (host_kind),
     .host_key            (host_key),
     .host_table          (host_table),

@@ -28,6 +28,7 @@ module fdb_host_cdc (
   output logic        hop_valid,
   input  logic        hop_ready,
   output logic [2:0]  hop_kind,
+  output logic        hop_raw,
   output logic [53:0] hop_key,
   output logic        hop_table,
   output logic [8:0]  hop_bucket,
@@ -59,7 +60,8 @@ module fdb_host_cdc (
   localparam logic [3:0] OP_SETTINGS_READ  = 4'd8;
   localparam logic [3:0] OP_COUNTERS       = 4'd9;
 
-  localparam logic [2:0] KIND_INIT = 3'd0;
+  localparam logic [2:0] KIND_INIT  = 3'd0;
+  localparam logic [2:0] KIND_WRITE = 3'd2;
 
   localparam logic [9:0]  DEFAULT_LEARN_EN   = 10'h3FF;
   localparam logic [31:0] DEFAULT_AGE_PERIOD = 32'd29_296_875;
@@ -86,6 +88,8 @@ module fdb_host_cdc (
   logic [63:0] local_word;
 
   logic [3:0]  op_code;
+  logic        op_hop;
+  logic        op_write;
   logic [53:0] op_key;
   logic        op_table;
   logic [8:0]  op_bucket;
@@ -118,7 +122,7 @@ module fdb_host_cdc (
   );
 
   // Decode the copied command
-  assign op_is_hop   = (op_code >= OP_READ) & (op_code <= OP_FLUSH);
+  assign op_is_hop   = op_hop;
   assign op_is_flush = op_code == OP_FLUSH;
   assign last_bucket = bucket_count == 9'd511;
 
@@ -203,6 +207,8 @@ module fdb_host_cdc (
   always_ff @(posedge clk_copy or negedge rst_core_n) begin
     if (!rst_core_n) begin
       op_code       <= 4'h0;
+      op_hop        <= 1'b0;
+      op_write      <= 1'b0;
       op_key        <= 54'h0;
       op_table      <= 1'b0;
       op_bucket     <= 9'h000;
@@ -216,6 +222,8 @@ module fdb_host_cdc (
       op_age_period <= 32'h0;
     end else begin
       op_code       <= cmd_opcode;
+      op_hop        <= (cmd_opcode >= OP_READ) & (cmd_opcode <= OP_FLUSH);
+      op_write      <= cmd_opcode[2:0] == KIND_WRITE;
       op_key        <= cmd_key;
       op_table      <= cmd_table;
       op_bucket     <= cmd_bucket;
@@ -233,6 +241,7 @@ module fdb_host_cdc (
   // Offer host operations
   assign hop_valid  = (state == STATE_INIT) | ((state == STATE_RUN) & op_is_hop);
   assign hop_kind   = (state == STATE_INIT) ? KIND_INIT : op_code[2:0];
+  assign hop_raw    = (state != STATE_INIT) & op_write;
   assign hop_bucket = ((state == STATE_INIT) | op_is_flush) ? bucket_count : op_bucket;
   assign hop_key    = op_key;
   assign hop_table  = op_table;

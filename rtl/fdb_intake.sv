@@ -23,6 +23,7 @@ module fdb_intake (
   input  logic        hop_valid,
   output logic        hop_ready,
   input  logic [2:0]  hop_kind,
+  input  logic        hop_raw,
   input  logic [53:0] hop_key,
   input  logic        hop_table,
   input  logic [8:0]  hop_bucket,
@@ -32,8 +33,8 @@ module fdb_intake (
   input  logic        hop_static,
   input  logic        hop_all,
   input  logic        hdone,
-  output logic        host_raw_swept,
-  output logic [5:0]  host_way_bit,
+  output logic [5:0]  host_target_a,
+  output logic [5:0]  host_target_b,
   input  logic [8:0]  sweep_bucket,
   output logic        host_want,
   input  logic        host_reserved,
@@ -188,22 +189,33 @@ module fdb_intake (
   assign issue_index = cand_index;
 
   // Decode a raw write when it is taken, and compare its bucket with the swept one
-  // in every cycle, so the sweep reads its host target from registers.
+  // in every cycle, so the sweep reads its host target from registers. The target
+  // is kept as the written way of each table, to keep the host table and way
+  // registers off the sweep's and SEL's paths.
+  logic [5:0] hop_way_bit;
+  logic [5:0] host_way_bit;
+
+  assign hop_way_bit = 6'd1 << hop_way;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_busy_q    <= 1'b0;
-      host_raw       <= 1'b0;
-      host_raw_swept <= 1'b0;
+      host_busy_q   <= 1'b0;
+      host_raw      <= 1'b0;
+      host_target_a <= '0;
+      host_target_b <= '0;
     end else if (take_hop && hop_kind != HK_INIT) begin
-      host_busy_q    <= 1'b1;
-      host_raw       <= hop_kind == HK_WRITE;
-      host_raw_swept <= (hop_kind == HK_WRITE) & (hop_bucket == sweep_bucket);
+      host_busy_q   <= 1'b1;
+      host_raw      <= hop_kind == HK_WRITE;
+      host_target_a <= ((hop_kind == HK_WRITE) && (hop_bucket == sweep_bucket) && !hop_table) ? hop_way_bit : 6'd0;
+      host_target_b <= ((hop_kind == HK_WRITE) && (hop_bucket == sweep_bucket) && hop_table) ? hop_way_bit : 6'd0;
     end else if (hdone) begin
-      host_busy_q    <= 1'b0;
-      host_raw       <= 1'b0;
-      host_raw_swept <= 1'b0;
+      host_busy_q   <= 1'b0;
+      host_raw      <= 1'b0;
+      host_target_a <= '0;
+      host_target_b <= '0;
     end else begin
-      host_raw_swept <= host_raw & (host_bucket == sweep_bucket);
+      host_target_a <= (host_raw && (host_bucket == sweep_bucket) && !host_table) ? host_way_bit : 6'd0;
+      host_target_b <= (host_raw && (host_bucket == sweep_bucket) && host_table) ? host_way_bit : 6'd0;
     end
   end
 
@@ -218,7 +230,7 @@ module fdb_intake (
   );
 
   always_ff @(posedge host_clock) begin
-    host_way_bit <= 6'd1 << hop_way;
+    host_way_bit <= hop_way_bit;
     host_kind    <= hop_kind;
     host_key     <= hop_key;
     host_table   <= hop_table;
@@ -258,7 +270,7 @@ module fdb_intake (
   assign hop_checks = (hop_kind == HK_INSERT) | (hop_kind == HK_DELETE) | (hop_kind == HK_LOOKUP)
                     | ((hop_kind == HK_WRITE) & hop_data_good);
   assign lookup_key = lookup_due[0] ? {in_fid, in_da} : lookup_due[1] ? {in_fid, in_sa}
-                    : (hop_kind == HK_WRITE) ? hop_data[53:0] : hop_key;
+                    : hop_raw ? hop_data[53:0] : hop_key;
   assign next_check = lookup_due[0] ? ~in_da[40] : lookup_due[1] ? ~in_sa[40] : (take_hop & hop_checks);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,7 +333,7 @@ module fdb_intake (
       next_bucket_b = hash_b;
     end else if (take_hop) begin
       next_op       = (hop_kind == HK_INIT) ? OP_INIT : OP_HOST;
-      next_key      = (hop_kind == HK_WRITE) ? hop_data[53:0] : hop_key;
+      next_key      = hop_raw ? hop_data[53:0] : hop_key;
       next_hash     = hop_keyed;
       next_bucket_a = hop_keyed ? hash_a : hop_bucket;
       next_bucket_b = hop_keyed ? hash_b : hop_bucket;

@@ -136,6 +136,7 @@ module fdb_pending #(
   // entry state
   logic [DEPTH-1:0]       busy;
   logic [DEPTH-1:0]       freeing;
+  logic [DEPTH-1:0]       allocating;
   logic [DEPTH-1:0]       pend;
   logic [DEPTH-1:0]       matching;
   logic [DEPTH-1:0]       has_write;
@@ -166,26 +167,45 @@ module fdb_pending #(
 
   // Pick free entries
   // A request takes the lowest free entry and an expiry sweep the highest. Each pick is formed one-hot from a
-  // prefix of busy bits, a few gates deep, and the index is encoded from it. With every entry busy both picks
-  // are entry 0, as the index was before. A serial priority chain here was 33 levels deep to the entries'
-  // clock-gate enables and missed setup by 0.96 ns once the gates were clocked early by the tree.
+  // prefix of busy bits and the index is encoded from it. With every entry busy both picks are entry 0. The
+  // picks are registered, formed from the busy bits that the entries will hold in the next cycle, so that an
+  // allocation's entry enables and load multiplexers start from a flip-flop.
   logic [DEPTH-1:0] alloc_pick;
   logic [DEPTH-1:0] sweep_pick;
+  logic [DEPTH-1:0] busy_next;
+  logic [DEPTH-1:0] alloc_pick_next;
+  logic [DEPTH-1:0] sweep_pick_next;
   logic [4:0]       sweep_index;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      alloc_pick[e] = ~busy[e];
-      sweep_pick[e] = ~busy[e];
+      busy_next[e] = allocating[e] | (busy[e] & ~freeing[e]);
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      alloc_pick_next[e] = ~busy_next[e];
+      sweep_pick_next[e] = ~busy_next[e];
       for (int f = 0; f < e; f++) begin
-        alloc_pick[e] = alloc_pick[e] & busy[f];
+        alloc_pick_next[e] = alloc_pick_next[e] & busy_next[f];
       end
       for (int f = e + 1; f < DEPTH; f++) begin
-        sweep_pick[e] = sweep_pick[e] & busy[f];
+        sweep_pick_next[e] = sweep_pick_next[e] & busy_next[f];
       end
     end
-    alloc_pick[0] = alloc_pick[0] | (&busy);
-    sweep_pick[0] = sweep_pick[0] | (&busy);
+    alloc_pick_next[0] = alloc_pick_next[0] | (&busy_next);
+    sweep_pick_next[0] = sweep_pick_next[0] | (&busy_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pick <= DEPTH'(1);
+      sweep_pick <= {1'b1, (DEPTH-1)'(0)};
+    end else begin
+      alloc_pick <= alloc_pick_next;
+      sweep_pick <= sweep_pick_next;
+    end
+  end
+
+  always_comb begin
     alloc_index = '0;
     sweep_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -327,7 +347,6 @@ module fdb_pending #(
   // Compare keys a cycle before HSH, with the key each entry will hold then. The
   // result is used only when the next operation checks its key, and then that key
   // is the lookup key.
-  logic [DEPTH-1:0] allocating;
   logic [DEPTH-1:0] key_same_q;
   logic             next_same;
 
@@ -585,6 +604,8 @@ module fdb_pending #(
     logic       overwritten;
     logic       stored_place;
     logic       applied_place;
+    logic       place_a_q;
+    logic       place_b_q;
     logic       issue;
     logic       mirror_end;
     logic       key_clock;
@@ -618,8 +639,8 @@ module fdb_pending #(
     assign mirror_late = issuing & (cand_index_q == rq_mirror_index);
     assign issue       = issuing & cand_pick_q[e];
     assign mirror_end  = matching_q & mirror_q & issuing & (mirror_index_q == cand_index_q);
-    assign stored_place  = (table_q == host_table) & (way_q == host_way) & ((table_q ? bucket_b_q : bucket_a_q) == host_bucket);
-    assign applied_place = applied_way & ((rq_table ? bucket_b_q : bucket_a_q) == host_bucket);
+    assign stored_place  = (table_q == host_table) & (way_q == host_way) & (table_q ? place_b_q : place_a_q);
+    assign applied_place = applied_way & (rq_table ? place_b_q : place_a_q);
     assign overwritten   = raw_resolve & other_q[e]
                          & (apply_load[e] ? (rq_present & applied_place) : (present_q & stored_place));
 
@@ -706,6 +727,14 @@ module fdb_pending #(
       key_q      <= hsh_key;
       bucket_a_q <= take_sweep ? expiry_bucket : hsh_bucket_a;
       bucket_b_q <= take_sweep ? expiry_bucket : hsh_bucket_b;
+    end
+
+    // Compare the buckets with a raw write's target a cycle ahead
+    // A raw write resolves four cycles after its host registers load, and the entries whose answers it
+    // can take away were allocated before it, so neither side of the compare changes in the cycle before.
+    always_ff @(posedge clk) begin
+      place_a_q <= bucket_a_q == host_bucket;
+      place_b_q <= bucket_b_q == host_bucket;
     end
 
     // Load answer and write target at allocation and resolution

@@ -23,8 +23,8 @@ module fdb_select #(
   input  logic [DEPTH-1:0]      bucket_vec_b,
 
   // host operation register
-  input  logic                  host_raw_swept,
-  input  logic [5:0]            host_way_bit,
+  input  logic [5:0]            host_target_a,
+  input  logic [5:0]            host_target_b,
   input  logic [2:0]            host_kind,
   input  logic [53:0]           host_key,
   input  logic                  host_table,
@@ -172,13 +172,26 @@ module fdb_select #(
     return word;
   endfunction
 
-  function automatic logic [2:0] first_way(input logic [5:0] ways);
+  function automatic logic [5:0] way_bit(input logic [2:0] way);
+    return 6'd1 << way;
+  endfunction
+
+  function automatic logic [5:0] first_bit(input logic [5:0] ways);
+    logic [5:0] first;
+    for (int w = 0; w < 6; w++) begin
+      first[w] = ways[w];
+      for (int v = 0; v < w; v++) begin
+        first[w] = first[w] & ~ways[v];
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [2:0] way_index(input logic [5:0] bits);
     logic [2:0] way;
     way = 3'd0;
-    for (int w = 5; w >= 0; w--) begin
-      if (ways[w]) begin
-        way = 3'(w);
-      end
+    for (int w = 0; w < 6; w++) begin
+      way = way | (bits[w] ? 3'(w) : 3'd0);
     end
     return way;
   endfunction
@@ -417,8 +430,12 @@ module fdb_select #(
   assign held_b  = held_q_b | ((fix_write_q & fix_vec_b_q) ? fix_mask_b_q : 6'd0);
 
   // Summarize the table answer
+  // The first hit way is kept one-hot, and its port and flag are picked with it, so the
+  // answer does not wait for a way index to be encoded and decoded again.
   logic [5:0] hit_a;
   logic [5:0] hit_b;
+  logic [5:0] table_bit_a;
+  logic [5:0] table_bit_b;
   logic       table_found;
   logic       table_side;
   logic [2:0] table_way;
@@ -429,9 +446,18 @@ module fdb_select #(
   assign hit_b        = cmp_hit_b & ~clear_b & ~held_b;
   assign table_found  = |hit_a | |hit_b;
   assign table_side   = ~|hit_a;
-  assign table_way    = table_side ? first_way(hit_b) : first_way(hit_a);
-  assign table_port   = table_side ? cmp_port_b[table_way] : cmp_port_a[table_way];
-  assign table_static = table_side ? cmp_static_b[table_way] : cmp_static_a[table_way];
+  assign table_bit_a  = first_bit(hit_a);
+  assign table_bit_b  = table_side ? first_bit(hit_b) : 6'd0;
+  assign table_way    = way_index(table_bit_a | table_bit_b);
+
+  always_comb begin
+    table_port   = '0;
+    table_static = 1'b0;
+    for (int w = 0; w < 6; w++) begin
+      table_port   = table_port | (table_bit_a[w] ? cmp_port_a[w] : 4'd0) | (table_bit_b[w] ? cmp_port_b[w] : 4'd0);
+      table_static = table_static | (table_bit_a[w] & cmp_static_a[w]) | (table_bit_b[w] & cmp_static_b[w]);
+    end
+  end
 
   // Merge the answer, the youngest pending entry of the key wins
   logic       found;
@@ -439,6 +465,8 @@ module fdb_select #(
   logic [2:0] found_way;
   logic [3:0] found_port;
   logic       found_static;
+  logic [5:0] found_bit_a;
+  logic [5:0] found_bit_b;
 
   logic       carry_fix;
   logic       carry_present;
@@ -446,6 +474,7 @@ module fdb_select #(
   logic [2:0] carry_way;
   logic [3:0] carry_port;
   logic       carry_static;
+  logic [5:0] carry_bit;
 
   assign carry_fix     = fix_load_q & fix_carry_q;
   assign carry_present = carry_fix ? fix_present_q : carry_present_q;
@@ -453,12 +482,15 @@ module fdb_select #(
   assign carry_way     = carry_fix ? fix_way_q : carry_way_q;
   assign carry_port    = carry_fix ? fix_port_q : carry_port_q;
   assign carry_static  = carry_fix ? fix_static_q : carry_static_q;
+  assign carry_bit     = way_bit(carry_way);
 
   assign found        = sel_match_valid ? carry_present : table_found;
   assign found_side   = sel_match_valid ? carry_table : table_side;
   assign found_way    = sel_match_valid ? carry_way : table_way;
   assign found_port   = sel_match_valid ? carry_port : table_port;
   assign found_static = sel_match_valid ? carry_static : table_static;
+  assign found_bit_a  = sel_match_valid ? (carry_table ? 6'd0 : carry_bit) : table_bit_a;
+  assign found_bit_b  = sel_match_valid ? (carry_table ? carry_bit : 6'd0) : table_bit_b;
 
   // Place a new entry in the emptier bucket
   logic [5:0] free_a;
@@ -467,6 +499,8 @@ module fdb_select #(
   logic [2:0] free_count_b;
   logic       place_full;
   logic       place_side;
+  logic [5:0] place_bit_a;
+  logic [5:0] place_bit_b;
   logic [2:0] place_way;
 
   assign free_a       = ~cmp_used_a & ~held_a;
@@ -475,7 +509,9 @@ module fdb_select #(
   assign free_count_b = count_ways(free_b);
   assign place_full   = (free_count_a == 3'd0) & (free_count_b == 3'd0);
   assign place_side   = free_count_b > free_count_a;
-  assign place_way    = place_side ? first_way(free_b) : first_way(free_a);
+  assign place_bit_a  = place_side ? 6'd0 : first_bit(free_a);
+  assign place_bit_b  = place_side ? first_bit(free_b) : 6'd0;
+  assign place_way    = way_index(place_bit_a | place_bit_b);
 
   // Decide
   logic        learn_enabled;
@@ -512,11 +548,6 @@ module fdb_select #(
   assign flush_a       = cmp_flush_a & ~held_a;
   assign flush_b       = cmp_flush_b & ~held_b;
   assign raw_age       = host_data[59] & ~host_data[58] & parity_good(host_data);
-
-  // Select one way
-  function automatic logic [5:0] way_bit(input logic [2:0] way);
-    return 6'd1 << way;
-  endfunction
 
   always_comb begin
     res_valid           = 1'b0;
@@ -578,8 +609,8 @@ module fdb_select #(
               res_present = 1'b1;
               res_port    = sel_src;
               res_static  = 1'b0;
-              res_mask_a  = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b  = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a  = found_bit_a;
+              res_mask_b  = found_bit_b;
               move_pulse  = 1'b1;
             end else begin
               res_release = 1'b1;
@@ -587,8 +618,8 @@ module fdb_select #(
             if (!found_static) begin
               age_a      = ~found_side;
               age_b      = found_side;
-              age_ways_a = way_bit(found_way);
-              age_ways_b = way_bit(found_way);
+              age_ways_a = found_bit_a | found_bit_b;
+              age_ways_b = found_bit_a | found_bit_b;
               age_value   = 2'b01;
             end
           end else if (learn_enabled && !place_full) begin
@@ -599,13 +630,13 @@ module fdb_select #(
             res_way     = place_way;
             res_port    = sel_src;
             res_static  = 1'b0;
-            res_mask_a  = place_side ? 6'd0 : way_bit(place_way);
-            res_mask_b  = place_side ? way_bit(place_way) : 6'd0;
+            res_mask_a  = place_bit_a;
+            res_mask_b  = place_bit_b;
             learn_pulse = 1'b1;
             age_a       = ~place_side;
             age_b       = place_side;
-            age_ways_a  = way_bit(place_way);
-            age_ways_b  = way_bit(place_way);
+            age_ways_a  = place_bit_a | place_bit_b;
+            age_ways_b  = place_bit_a | place_bit_b;
             age_value   = 2'b01;
           end else begin
             res_release = 1'b1;
@@ -635,8 +666,8 @@ module fdb_select #(
             res_static    = host_static;
             if (found) begin
               res_write           = 1'b1;
-              res_mask_a          = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b          = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a          = found_bit_a;
+              res_mask_b          = found_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = found_side;
@@ -646,8 +677,8 @@ module fdb_select #(
               res_write           = 1'b1;
               res_table           = place_side;
               res_way             = place_way;
-              res_mask_a          = place_side ? 6'd0 : way_bit(place_way);
-              res_mask_b          = place_side ? way_bit(place_way) : 6'd0;
+              res_mask_a          = place_bit_a;
+              res_mask_b          = place_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = place_side;
@@ -671,8 +702,8 @@ module fdb_select #(
             if (found) begin
               res_write           = 1'b1;
               res_zero            = 1'b1;
-              res_mask_a          = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b          = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a          = found_bit_a;
+              res_mask_b          = found_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = found_side;
@@ -835,10 +866,8 @@ module fdb_select #(
 
   // Give the sweep the target's ways in the swept bucket. A raw write and a held
   // target belong to different host operations, so at most one is live.
-  assign target_hit_a = ((host_raw_swept & ~host_table) ? host_way_bit : 6'd0)
-                      | ((target_q & target_swept_a_q) ? target_mask_a_q : 6'd0);
-  assign target_hit_b = ((host_raw_swept & host_table) ? host_way_bit : 6'd0)
-                      | ((target_q & target_swept_b_q) ? target_mask_b_q : 6'd0);
+  assign target_hit_a = host_target_a | ((target_q & target_swept_a_q) ? target_mask_a_q : 6'd0);
+  assign target_hit_b = host_target_b | ((target_q & target_swept_b_q) ? target_mask_b_q : 6'd0);
 
   // Hold the host result until the next command
   always_ff @(posedge clk) begin
