@@ -84,6 +84,8 @@ module fdb_host_cdc (
   logic        flush_step;
   logic        complete;
   logic        settings_load;
+  logic        init_q;
+  logic        run_q;
   logic [8:0]  bucket_count;
   logic [63:0] local_word;
 
@@ -122,7 +124,7 @@ module fdb_host_cdc (
   );
 
   // Decode the copied command
-  assign op_is_hop   = op_hop;
+  assign op_is_hop   = (op_code >= OP_READ) & (op_code <= OP_FLUSH);
   assign op_is_flush = op_code == OP_FLUSH;
   assign last_bucket = bucket_count == 9'd511;
 
@@ -195,6 +197,19 @@ module fdb_host_cdc (
     end
   end
 
+  // Keep the two offering states in flags of their own
+  // The intake's slot choice waits on the offer, so the offer starts from flip-flops rather than from a
+  // decode of the state register.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      init_q <= 1'b1;
+      run_q  <= 1'b0;
+    end else begin
+      init_q <= (state == STATE_INIT) & ~(hop_ready & last_bucket);
+      run_q  <= take | ((state == STATE_RUN) & op_is_hop & ~hop_ready) | flush_step;
+    end
+  end
+
   // Copy the command once, in the cycle the request is first seen
   // The gate also opens during reset, so that the reset takes effect even when the synchronized reset never had a falling edge.
   fdb_clock_gate u_copy_gate (
@@ -239,9 +254,9 @@ module fdb_host_cdc (
   end
 
   // Offer host operations
-  assign hop_valid  = (state == STATE_INIT) | ((state == STATE_RUN) & op_is_hop);
+  assign hop_valid  = init_q | (run_q & op_hop);
   assign hop_kind   = (state == STATE_INIT) ? KIND_INIT : op_code[2:0];
-  assign hop_raw    = (state != STATE_INIT) & op_write;
+  assign hop_raw    = op_write;
   assign hop_bucket = ((state == STATE_INIT) | op_is_flush) ? bucket_count : op_bucket;
   assign hop_key    = op_key;
   assign hop_table  = op_table;
