@@ -349,6 +349,7 @@ module fdb #(
   logic                          expiry_alloc;
   logic                          expiry_table;
   logic [5:0]                    expiry_mask;
+  logic [5:0]                    expiry_ways;
   logic                          res_valid_sel;
   logic                          res_source;
   logic [4:0]                    res_index;
@@ -614,7 +615,7 @@ module fdb #(
     .form_valid          (expiry_alloc),
     .form_table          (expiry_table),
     .form_bucket         (expiry_bucket),
-    .form_mask           (expiry_mask),
+    .form_ways           (expiry_ways),
     .res_valid           (res_valid_sel),
     .res_source          (res_source),
     .res_index           (res_index),
@@ -690,6 +691,7 @@ module fdb #(
     .expiry_table    (expiry_table),
     .expiry_bucket   (expiry_bucket),
     .expiry_mask     (expiry_mask),
+    .expiry_ways     (expiry_ways),
     .sel_write_a     (age_write_a),
     .sel_bucket_a    (age_bucket_a),
     .sel_mask_a      (age_mask_a),

@@ -19,6 +19,7 @@ module fdb_aging (
   output logic        expiry_table,
   output logic [8:0]  expiry_bucket,
   output logic [5:0]  expiry_mask,
+  output logic [5:0]  expiry_ways,
 
   // age writes from SEL
   input  logic        sel_write_a,
@@ -73,13 +74,24 @@ module fdb_aging (
   logic [31:0] period;
   logic [31:0] timer_q;
   logic        tick;
+  logic [31:0] last_q;
   logic [1:0]  owed_q;
   logic        start;
   logic        running;
 
   assign period  = (age_period < 32'd8) ? 32'd8 : age_period;
   assign running = init_done & age_enable;
-  assign tick    = timer_q >= period - 32'd1;
+  assign tick    = timer_q >= last_q;
+
+  // Keep the period's last count in a register
+  // The period changes only by a settings write, and the register follows it one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= 32'd7;
+    end else begin
+      last_q <= period - 32'd1;
+    end
+  end
 
   logic [2:0] state_q;
   logic [8:0] bucket_q;
@@ -199,6 +211,7 @@ module fdb_aging (
 
   assign late_hit      = form_table_q ? (sel_hit_b | host_hit_b) : (sel_hit_a | host_hit_a);
   assign expiry_mask   = form_mask_q & ~late_hit;
+  assign expiry_ways   = form_mask_q;
   assign expiry_alloc  = form_q;
   assign expiry_table  = form_table_q;
   assign expiry_bucket = bucket_q;

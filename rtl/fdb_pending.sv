@@ -136,6 +136,7 @@ module fdb_pending #(
   // entry state
   logic [DEPTH-1:0]       busy;
   logic [DEPTH-1:0]       freeing;
+  logic [DEPTH-1:0]       freeing_next;
   logic [DEPTH-1:0]       allocating;
   logic [DEPTH-1:0]       pend;
   logic [DEPTH-1:0]       matching;
@@ -578,22 +579,26 @@ module fdb_pending #(
     end
   end
 
-  // A released entry mirrors the pending write its answer came from. Both tests
-  // exclude a write issuing in this very cycle, so no mirror outlives its write.
+  // A released entry mirrors the pending write its answer came from. The entry it reads either still
+  // holds that write (pending) or mirrors it itself, never both, so the target is known from registers and
+  // the resolution applied now. Only the test against a write issuing in this very cycle waits for the
+  // issue, so no mirror outlives its write.
   logic       issuing;
   logic       mirror_direct;
   logic       mirror_chained;
+  logic       mirror_issuing;
 
   assign issuing        = issue_valid & issue_write;
-  assign mirror_direct  = pend_eff[res_match_index] & write_eff[res_match_index] & ~(issuing & (cand_index_q == res_match_index));
-  assign mirror_chained = matching_eff[res_match_index] & mirror[res_match_index] & ~(issuing & (cand_index_q == mirror_index[res_match_index]));
-  assign mirror_ok      = res_from_entry & (mirror_direct | mirror_chained);
+  assign mirror_direct  = pend_eff[res_match_index] & write_eff[res_match_index];
+  assign mirror_chained = matching_eff[res_match_index] & mirror[res_match_index];
+  assign mirror_target  = mirror_direct ? res_match_index : mirror_index[res_match_index];
+  assign mirror_issuing = issuing & (cand_index_q == mirror_target);
+  assign mirror_ok      = res_from_entry & (mirror_direct | mirror_chained) & ~mirror_issuing;
 
   // Compare the applied answer's way with a raw write's target once for every entry
   logic applied_way;
 
   assign applied_way = (rq_table == host_table) & (rq_way == host_way);
-  assign mirror_target  = mirror_direct ? res_match_index : mirror_index[res_match_index];
 
   // entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -783,6 +788,7 @@ module fdb_pending #(
 
     assign raw_victim[e]   = raw_resolve & other_q[e];
     assign freeing[e]      = retiring_q & (retire_count_q == 2'd3);
+    assign freeing_next[e] = retiring_q & (retire_count_q == 2'd2);
     assign allocating[e]   = take_hsh | take_sweep;
     assign busy[e]         = busy_q;
     assign pend[e]         = pend_q;
@@ -828,17 +834,23 @@ module fdb_pending #(
   logic [5:0] granted;
 
   // Count free entries in a register, from the entries freed and allocated in each cycle
+  // An entry frees in the cycle after its retire count reaches two, so the entries freed in each cycle are
+  // counted a cycle ahead, in a register of their own.
+  logic [5:0] freed_next;
+
   always_comb begin
-    freed = '0;
+    freed_next = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      freed = freed + {5'd0, freeing[e]};
+      freed_next = freed_next + {5'd0, freeing_next[e]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      freed      <= '0;
       free_count <= 6'(DEPTH);
     end else begin
+      freed      <= freed_next;
       free_count <= free_count + freed - consumed;
     end
   end

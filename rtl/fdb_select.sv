@@ -76,7 +76,7 @@ module fdb_select #(
   input  logic                  form_valid,
   input  logic                  form_table,
   input  logic [8:0]            form_bucket,
-  input  logic [5:0]            form_mask,
+  input  logic [5:0]            form_ways,
 
   // resolution
   output logic                  res_valid,
@@ -289,6 +289,19 @@ module fdb_select #(
   assign cmp_vec_a    = vec_a_pipe[3];
   assign cmp_vec_b    = vec_b_pipe[3];
 
+  // Take the expiry of this cycle from the ways the sweep formed, less the ways that this stage's age
+  // writes and the host target hold now, as the sweep does for its own mask. The sweep's late mask is
+  // formed again here from the same registers, to keep it off the path to the hits.
+  logic [5:0] sweep_taken_a;
+  logic [5:0] sweep_taken_b;
+  logic [5:0] expiry_a;
+  logic [5:0] expiry_b;
+
+  assign sweep_taken_a = ((age_write_a & age_swept_a) ? age_mask_a : 6'd0) | target_hit_a;
+  assign sweep_taken_b = ((age_write_b & age_swept_b) ? age_mask_b : 6'd0) | target_hit_b;
+  assign expiry_a      = form_ways & ~sweep_taken_a;
+  assign expiry_b      = form_ways & ~sweep_taken_b;
+
   always_comb begin
     early_clear_a = '0;
     early_clear_b = '0;
@@ -309,10 +322,10 @@ module fdb_select #(
       end
     end
     if (form_valid && !form_table && form_bucket == cmp_bucket_a) begin
-      early_clear_a = early_clear_a | form_mask;
+      early_clear_a = early_clear_a | expiry_a;
     end
     if (form_valid && form_table && form_bucket == cmp_bucket_b) begin
-      early_clear_b = early_clear_b | form_mask;
+      early_clear_b = early_clear_b | expiry_b;
     end
   end
 
@@ -423,9 +436,9 @@ module fdb_select #(
   logic [5:0] held_b;
 
   assign clear_a = clear_q_a | ((fix_clear_q & fix_same_a_q) ? fix_mask_a_q : 6'd0)
-                 | ((form_valid & ~form_table & swept_a_q) ? form_mask : 6'd0);
+                 | ((form_valid & ~form_table & swept_a_q) ? expiry_a : 6'd0);
   assign clear_b = clear_q_b | ((fix_clear_q & fix_same_b_q) ? fix_mask_b_q : 6'd0)
-                 | ((form_valid & form_table & swept_b_q) ? form_mask : 6'd0);
+                 | ((form_valid & form_table & swept_b_q) ? expiry_b : 6'd0);
   assign held_a  = held_q_a | ((fix_write_q & fix_vec_a_q) ? fix_mask_a_q : 6'd0);
   assign held_b  = held_q_b | ((fix_write_q & fix_vec_b_q) ? fix_mask_b_q : 6'd0);
 
@@ -450,12 +463,29 @@ module fdb_select #(
   assign table_bit_b  = table_side ? first_bit(hit_b) : 6'd0;
   assign table_way    = way_index(table_bit_a | table_bit_b);
 
+  // Judge every way for a move and for aging before the first hit is known
+  logic [5:0] moved_a;
+  logic [5:0] moved_b;
+  logic       table_dynamic;
+  logic       table_move;
+
   always_comb begin
-    table_port   = '0;
-    table_static = 1'b0;
     for (int w = 0; w < 6; w++) begin
-      table_port   = table_port | (table_bit_a[w] ? cmp_port_a[w] : 4'd0) | (table_bit_b[w] ? cmp_port_b[w] : 4'd0);
-      table_static = table_static | (table_bit_a[w] & cmp_static_a[w]) | (table_bit_b[w] & cmp_static_b[w]);
+      moved_a[w] = ~cmp_static_a[w] & (cmp_port_a[w] != sel_src);
+      moved_b[w] = ~cmp_static_b[w] & (cmp_port_b[w] != sel_src);
+    end
+  end
+
+  always_comb begin
+    table_port    = '0;
+    table_static  = 1'b0;
+    table_dynamic = 1'b0;
+    table_move    = 1'b0;
+    for (int w = 0; w < 6; w++) begin
+      table_port    = table_port | (table_bit_a[w] ? cmp_port_a[w] : 4'd0) | (table_bit_b[w] ? cmp_port_b[w] : 4'd0);
+      table_static  = table_static | (table_bit_a[w] & cmp_static_a[w]) | (table_bit_b[w] & cmp_static_b[w]);
+      table_dynamic = table_dynamic | (table_bit_a[w] & ~cmp_static_a[w]) | (table_bit_b[w] & ~cmp_static_b[w]);
+      table_move    = table_move | (table_bit_a[w] & moved_a[w]) | (table_bit_b[w] & moved_b[w]);
     end
   end
 
@@ -467,6 +497,8 @@ module fdb_select #(
   logic       found_static;
   logic [5:0] found_bit_a;
   logic [5:0] found_bit_b;
+  logic       found_dynamic;
+  logic       found_move;
 
   logic       carry_fix;
   logic       carry_present;
@@ -489,6 +521,8 @@ module fdb_select #(
   assign found_way    = sel_match_valid ? carry_way : table_way;
   assign found_port   = sel_match_valid ? carry_port : table_port;
   assign found_static = sel_match_valid ? carry_static : table_static;
+  assign found_dynamic = sel_match_valid ? (carry_present & ~carry_static) : table_dynamic;
+  assign found_move    = sel_match_valid ? (carry_present & ~carry_static & (carry_port != sel_src)) : table_move;
   assign found_bit_a  = sel_match_valid ? (carry_table ? 6'd0 : carry_bit) : table_bit_a;
   assign found_bit_b  = sel_match_valid ? (carry_table ? carry_bit : 6'd0) : table_bit_b;
 
@@ -603,7 +637,7 @@ module fdb_select #(
           res_load       = 1'b1;
           res_from_entry = sel_match_valid;
           if (found) begin
-            if (!found_static && found_port != sel_src && learn_enabled) begin
+            if (found_move && learn_enabled) begin
               // Move in place
               res_write   = 1'b1;
               res_present = 1'b1;
@@ -615,7 +649,7 @@ module fdb_select #(
             end else begin
               res_release = 1'b1;
             end
-            if (!found_static) begin
+            if (found_dynamic) begin
               age_a      = ~found_side;
               age_b      = found_side;
               age_ways_a = found_bit_a | found_bit_b;
