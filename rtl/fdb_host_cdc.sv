@@ -86,12 +86,14 @@ module fdb_host_cdc (
   logic        settings_load;
   logic        init_q;
   logic        run_q;
+  logic        fresh_q;
   logic [8:0]  bucket_count;
   logic [63:0] local_word;
 
   logic [3:0]  op_code;
   logic        op_hop;
   logic        op_write;
+  logic        op_unkeyed;
   logic [53:0] op_key;
   logic        op_table;
   logic [8:0]  op_bucket;
@@ -170,7 +172,7 @@ module fdb_host_cdc (
           if (!op_is_hop) begin
             core_ack <= 1'b1;
             state    <= STATE_ACK;
-          end else if (hop_ready) begin
+          end else if (hop_valid && hop_ready) begin
             state <= STATE_WAIT;
           end
         end
@@ -197,16 +199,20 @@ module fdb_host_cdc (
     end
   end
 
-  // Keep the two offering states in flags of their own
+  // Keep the offering states in flags of their own
   // The intake's slot choice waits on the offer, so the offer starts from flip-flops rather than from a
-  // decode of the state register.
+  // decode of the state register. A command that hashes or compares a key is offered from its second
+  // cycle in STATE_RUN, once its copy has settled, because the intake registers the next key from the
+  // copy a cycle ahead. READ, FLUSH and each flush step are offered at once.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      init_q <= 1'b1;
-      run_q  <= 1'b0;
+      init_q  <= 1'b1;
+      run_q   <= 1'b0;
+      fresh_q <= 1'b0;
     end else begin
-      init_q <= (state == STATE_INIT) & ~(hop_ready & last_bucket);
-      run_q  <= take | ((state == STATE_RUN) & op_is_hop & ~hop_ready) | flush_step;
+      init_q  <= (state == STATE_INIT) & ~(hop_ready & last_bucket);
+      run_q   <= ((state == STATE_RUN) & op_is_hop & ~(hop_valid & hop_ready)) | flush_step;
+      fresh_q <= take;
     end
   end
 
@@ -224,6 +230,7 @@ module fdb_host_cdc (
       op_code       <= 4'h0;
       op_hop        <= 1'b0;
       op_write      <= 1'b0;
+      op_unkeyed    <= 1'b0;
       op_key        <= 54'h0;
       op_table      <= 1'b0;
       op_bucket     <= 9'h000;
@@ -239,6 +246,7 @@ module fdb_host_cdc (
       op_code       <= cmd_opcode;
       op_hop        <= (cmd_opcode >= OP_READ) & (cmd_opcode <= OP_FLUSH);
       op_write      <= cmd_opcode[2:0] == KIND_WRITE;
+      op_unkeyed    <= (cmd_opcode == OP_READ) | (cmd_opcode == OP_FLUSH);
       op_key        <= cmd_key;
       op_table      <= cmd_table;
       op_bucket     <= cmd_bucket;
@@ -254,7 +262,7 @@ module fdb_host_cdc (
   end
 
   // Offer host operations
-  assign hop_valid  = init_q | (run_q & op_hop);
+  assign hop_valid  = init_q | (run_q & op_hop) | (fresh_q & op_unkeyed);
   assign hop_kind   = (state == STATE_INIT) ? KIND_INIT : op_code[2:0];
   assign hop_raw    = op_write;
   assign hop_bucket = ((state == STATE_INIT) | op_is_flush) ? bucket_count : op_bucket;

@@ -242,16 +242,23 @@ module fdb_intake (
     host_all     <= hop_all;
   end
 
-  // Hash the next lookup's key a cycle before HSH
-  always_comb begin
-    if (lookup_due[0]) begin
-      hash_key = {in_fid, in_da};
-    end else if (lookup_due[1]) begin
-      hash_key = {in_fid, in_sa};
+  // Register the next lookup's key a cycle ahead, to hash and compare it a cycle before HSH
+  // A frame's destination address is taken from the request in the cycle it is accepted. A request is
+  // never accepted in the cycle before the source address is due, and a host command is offered only
+  // once its copy has settled, so every arm holds the key of the operation that the next HSH cycle takes.
+  logic [53:0] next_key_q;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      next_key_q <= {req_fid, req_da};
+    end else if (lookup_due[0]) begin
+      next_key_q <= {in_fid, in_sa};
     end else begin
-      hash_key = hop_key;
+      next_key_q <= hop_raw ? hop_data[53:0] : hop_key;
     end
   end
+
+  assign hash_key = next_key_q;
 
   // Decide whether the next operation checks its key against the pending entries
   logic hop_data_good;
@@ -269,8 +276,7 @@ module fdb_intake (
 
   assign hop_checks = (hop_kind == HK_INSERT) | (hop_kind == HK_DELETE) | (hop_kind == HK_LOOKUP)
                     | ((hop_kind == HK_WRITE) & hop_data_good);
-  assign lookup_key = lookup_due[0] ? {in_fid, in_da} : lookup_due[1] ? {in_fid, in_sa}
-                    : hop_raw ? hop_data[53:0] : hop_key;
+  assign lookup_key = next_key_q;
   assign next_check = lookup_due[0] ? ~in_da[40] : lookup_due[1] ? ~in_sa[40] : (take_hop & hop_checks);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,21 +325,21 @@ module fdb_intake (
     next_raw      = issue_raw;
     if (lookup_due[0]) begin
       next_op       = OP_DA;
-      next_key      = {in_fid, in_da};
+      next_key      = next_key_q;
       next_hash     = 1'b1;
       next_group    = in_da[40];
       next_bucket_a = hash_a;
       next_bucket_b = hash_b;
     end else if (lookup_due[1]) begin
       next_op       = OP_SA;
-      next_key      = {in_fid, in_sa};
+      next_key      = next_key_q;
       next_hash     = 1'b1;
       next_group    = in_sa[40];
       next_bucket_a = hash_a;
       next_bucket_b = hash_b;
     end else if (take_hop) begin
       next_op       = (hop_kind == HK_INIT) ? OP_INIT : OP_HOST;
-      next_key      = hop_raw ? hop_data[53:0] : hop_key;
+      next_key      = next_key_q;
       next_hash     = hop_keyed;
       next_bucket_a = hop_keyed ? hash_a : hop_bucket;
       next_bucket_b = hop_keyed ? hash_b : hop_bucket;
