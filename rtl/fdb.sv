@@ -223,6 +223,8 @@ module fdb #(
   logic [8:0]  hash_a;
   logic [8:0]  hash_b;
   logic [3:0]  hsh_op;
+  logic        hsh_alloc;
+  logic        hsh_host;
   logic        hsh_group;
   logic [11:0] hsh_tag;
   logic [3:0]  hsh_src;
@@ -305,6 +307,8 @@ module fdb #(
     .hash_a           (hash_a),
     .hash_b           (hash_b),
     .hsh_op           (hsh_op),
+    .hsh_alloc        (hsh_alloc),
+    .hsh_host         (hsh_host),
     .hsh_group        (hsh_group),
     .hsh_tag          (hsh_tag),
     .hsh_src          (hsh_src),
@@ -401,6 +405,8 @@ module fdb #(
     .host_want           (host_want),
     .host_reserved       (host_reserved),
     .hsh_op              (hsh_op),
+    .hsh_alloc           (hsh_alloc),
+    .hsh_host            (hsh_host),
     .hsh_group           (hsh_group),
     .hsh_key             (hsh_key),
     .lookup_key          (lookup_key),

@@ -65,6 +65,8 @@ module fdb_intake (
   input  logic [8:0]  hash_a,
   input  logic [8:0]  hash_b,
   output logic [3:0]  hsh_op,
+  output logic        hsh_alloc,
+  output logic        hsh_host,
   output logic        hsh_group,
   output logic [11:0] hsh_tag,
   output logic [3:0]  hsh_src,
@@ -356,11 +358,16 @@ module fdb_intake (
     end
   end
 
+  // Decode the queue allocations with the operation, since every entry's enables wait on them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hsh_op <= OP_NONE;
+      hsh_op    <= OP_NONE;
+      hsh_alloc <= 1'b0;
+      hsh_host  <= 1'b0;
     end else begin
-      hsh_op <= next_op;
+      hsh_op    <= next_op;
+      hsh_alloc <= ((next_op == OP_SA) & ~next_group) | (next_op == OP_HOST);
+      hsh_host  <= next_op == OP_HOST;
     end
   end
 

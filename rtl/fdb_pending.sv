@@ -18,6 +18,8 @@ module fdb_pending #(
 
   // operation at HSH
   input  logic [3:0]            hsh_op,
+  input  logic                  hsh_alloc,
+  input  logic                  hsh_host,
   input  logic                  hsh_group,
   input  logic [53:0]           hsh_key,
   input  logic [53:0]           lookup_key,
@@ -118,6 +120,8 @@ module fdb_pending #(
   localparam logic [2:0] HK_DELETE = 3'd4;
   localparam logic [2:0] HK_FLUSH  = 3'd6;
 
+  localparam int GROUPS = (DEPTH + 3) / 4;
+
   localparam logic [1:0] KIND_SOURCE = 2'd0;
   localparam logic [1:0] KIND_HOST   = 2'd1;
   localparam logic [1:0] KIND_EXPIRY = 2'd2;
@@ -136,7 +140,7 @@ module fdb_pending #(
   // entry state
   logic [DEPTH-1:0]       busy;
   logic [DEPTH-1:0]       freeing;
-  logic [DEPTH-1:0]       freeing_next;
+  logic [DEPTH-1:0]       freeing_soon;
   logic [DEPTH-1:0]       allocating;
   logic [DEPTH-1:0]       pend;
   logic [DEPTH-1:0]       matching;
@@ -159,9 +163,9 @@ module fdb_pending #(
   logic check_key;
 
   assign data_good    = host_data[59] & parity_good(host_data);
-  assign alloc_source = (hsh_op == OP_SA) & ~hsh_group;
-  assign alloc_host   = hsh_op == OP_HOST;
-  assign alloc_hsh    = alloc_source | alloc_host;
+  assign alloc_source = hsh_alloc & ~hsh_host;
+  assign alloc_host   = hsh_host;
+  assign alloc_hsh    = hsh_alloc;
   assign host_write   = alloc_host & (host_kind == HK_WRITE);
   assign host_keyed   = (host_kind == HK_INSERT) | (host_kind == HK_DELETE) | ((host_kind == HK_WRITE) & data_good);
   assign check_key    = hsh_check;
@@ -359,23 +363,33 @@ module fdb_pending #(
     end
   end
 
-  // Select the youngest match
+  // Select the youngest match a cycle after HSH
+  // The hits are registered at HSH and the youngest is picked from them in the next cycle. Only the entries
+  // allocated at HSH change their order then, and they hold no hit.
   logic [DEPTH-1:0] key_hit;
+  logic [DEPTH-1:0] hit_q;
   logic [DEPTH-1:0] youngest;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       key_hit[e] = check_key & matching_eff[e] & key_same_q[e];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q <= key_hit;
+  end
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic newer;
       newer = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        newer = newer | (key_hit[j] & younger[j][i]);
+        newer = newer | (hit_q[j] & younger[j][i]);
       end
-      youngest[i] = key_hit[i] & ~newer;
+      youngest[i] = hit_q[i] & ~newer;
     end
-    match_valid = |key_hit;
+    match_valid = |hit_q;
     match_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (youngest[e]) begin
@@ -393,21 +407,31 @@ module fdb_pending #(
   end
 
   // Keep the host entry and its wait vector
+  // The wait vector is formed a cycle after HSH, from the registered hits and bucket matches, and is
+  // already masked by the entries still live then. The host entry cannot be ready before SEL.
   logic [DEPTH-1:0] wait_q;
   logic [DEPTH-1:0] wait_live;
   logic [DEPTH-1:0] wait_new;
+  logic [DEPTH-1:0] host_vec_a_q;
+  logic [DEPTH-1:0] host_vec_b_q;
+  logic             host_alloc_q;
   logic [4:0]       host_entry_q;
   logic             host_ready_q;
   logic             host_write_q;
 
   assign wait_live = wait_q & (pend | matching);
 
+  always_ff @(posedge clk) begin
+    host_vec_a_q <= bucket_vec_a;
+    host_vec_b_q <= bucket_vec_b;
+  end
+
   always_comb begin
     case (host_kind)
       HK_INSERT, HK_DELETE: wait_new = youngest;
-      HK_WRITE:             wait_new = youngest | (host_table ? bucket_vec_b : bucket_vec_a);
-      HK_READ:              wait_new = host_table ? bucket_vec_b : bucket_vec_a;
-      HK_FLUSH:             wait_new = bucket_vec_a | bucket_vec_b;
+      HK_WRITE:             wait_new = youngest | (host_table ? host_vec_b_q : host_vec_a_q);
+      HK_READ:              wait_new = host_table ? host_vec_b_q : host_vec_a_q;
+      HK_FLUSH:             wait_new = host_vec_a_q | host_vec_b_q;
       default:              wait_new = '0;
     endcase
   end
@@ -415,13 +439,17 @@ module fdb_pending #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q       <= '0;
+      host_alloc_q <= 1'b0;
       host_entry_q <= '0;
       host_ready_q <= 1'b0;
       host_write_q <= 1'b0;
     end else begin
+      host_alloc_q <= alloc_host;
       if (alloc_host) begin
-        wait_q       <= wait_new;
         host_entry_q <= alloc_index;
+      end
+      if (host_alloc_q) begin
+        wait_q <= wait_new & (pend | matching);
       end else begin
         wait_q <= wait_live;
       end
@@ -510,13 +538,30 @@ module fdb_pending #(
     end
   end
 
+  // Keep the entry at the head of the queue in a register of its own
+  logic [4:0] head_plus;
+  logic [4:0] head_entry_q;
+
+  assign head_plus = (head_q == 5'(DEPTH - 1)) ? 5'd0 : head_q + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_entry_q <= (push && tail_q == head_plus) ? rq_index : write_order[head_plus];
+    end else begin
+      head_entry_q <= (push && tail_q == head_q) ? rq_index : write_order[head_q];
+    end
+  end
+
   // Choose the next write-slot operation a cycle ahead
   // Readiness only ends when the operation issues, so a choice made from this
   // cycle's state still holds in the next one. No choice is made in a cycle
   // that issues, since its state is about to change.
+  // The choice is also formed one-hot, from one-hot picks of each kind.
   logic             host_now;
   logic             learn_now;
   logic [4:0]       next_index;
+  logic [DEPTH-1:0] next_pick;
+  logic [DEPTH-1:0] expiry_pick;
   logic [DEPTH-1:0] cand_pick_q;
   logic [4:0]       cand_index_q;
 
@@ -529,7 +574,46 @@ module fdb_pending #(
     end else if (expiry_any) begin
       next_index = expiry_first;
     end else begin
-      next_index = write_order[head_q];
+      next_index = head_entry_q;
+    end
+  end
+
+  // Pick the lowest waiting expiry through groups of four, to keep the priority shallow
+  logic [GROUPS-1:0] expiry_group;
+  logic [GROUPS-1:0] expiry_below;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      expiry_group[g] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < DEPTH) begin
+          expiry_group[g] = expiry_group[g] | expiry_waiting[4*g+k];
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      expiry_below[g] = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        expiry_below[g] = expiry_below[g] | expiry_group[h];
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      expiry_pick[e] = expiry_waiting[e] & ~expiry_below[e / 4];
+      for (int f = 4 * (e / 4); f < e; f++) begin
+        expiry_pick[e] = expiry_pick[e] & ~expiry_waiting[f];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (host_now) begin
+        next_pick[e] = host_entry_q == 5'(e);
+      end else if (expiry_any) begin
+        next_pick[e] = expiry_pick[e];
+      end else begin
+        next_pick[e] = head_entry_q == 5'(e);
+      end
     end
   end
 
@@ -545,9 +629,7 @@ module fdb_pending #(
       expiry_ready     <= ~issue_valid & ~host_now & expiry_any;
       learn_ready      <= ~issue_valid & ~host_now & ~expiry_any & learn_now;
       cand_index_q     <= next_index;
-      for (int e = 0; e < DEPTH; e++) begin
-        cand_pick_q[e] <= next_index == 5'(e);
-      end
+      cand_pick_q      <= next_pick;
     end
   end
 
@@ -788,7 +870,7 @@ module fdb_pending #(
 
     assign raw_victim[e]   = raw_resolve & other_q[e];
     assign freeing[e]      = retiring_q & (retire_count_q == 2'd3);
-    assign freeing_next[e] = retiring_q & (retire_count_q == 2'd2);
+    assign freeing_soon[e] = retiring_q & (retire_count_q == 2'd1);
     assign allocating[e]   = take_hsh | take_sweep;
     assign busy[e]         = busy_q;
     assign pend[e]         = pend_q;
@@ -834,24 +916,36 @@ module fdb_pending #(
   logic [5:0] granted;
 
   // Count free entries in a register, from the entries freed and allocated in each cycle
-  // An entry frees in the cycle after its retire count reaches two, so the entries freed in each cycle are
-  // counted a cycle ahead, in a register of their own.
-  logic [5:0] freed_next;
+  // A retiring entry frees two cycles after its retire count reaches one, so the entries freed in each cycle
+  // are counted two cycles ahead: in groups of four first, then the groups.
+  logic [GROUPS-1:0][2:0] freed_part;
+  logic [GROUPS-1:0][2:0] freed_part_q;
+  logic [5:0]             freed_sum;
 
   always_comb begin
-    freed_next = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      freed_next = freed_next + {5'd0, freeing_next[e]};
+    for (int g = 0; g < GROUPS; g++) begin
+      freed_part[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < DEPTH) begin
+          freed_part[g] = freed_part[g] + {2'd0, freeing_soon[4*g+k]};
+        end
+      end
+    end
+    freed_sum = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      freed_sum = freed_sum + {3'd0, freed_part_q[g]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freed      <= '0;
-      free_count <= 6'(DEPTH);
+      freed_part_q <= '0;
+      freed        <= '0;
+      free_count   <= 6'(DEPTH);
     end else begin
-      freed      <= freed_next;
-      free_count <= free_count + freed - consumed;
+      freed_part_q <= freed_part;
+      freed        <= freed_sum;
+      free_count   <= free_count + freed - consumed;
     end
   end
 

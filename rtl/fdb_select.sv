@@ -206,6 +206,7 @@ module fdb_select #(
   endfunction
 
   // Carry the operation from HSH to SEL
+  // The youngest key match comes from the queue a cycle after HSH.
   logic [4:1][3:0]       op_pipe;
   logic [4:1]            group_pipe;
   logic [4:1][11:0]      tag_pipe;
@@ -215,8 +216,8 @@ module fdb_select #(
   logic [4:1][5:0]       mask_a_pipe;
   logic [4:1][5:0]       mask_b_pipe;
   logic [4:1][4:0]       index_pipe;
-  logic [4:1]            match_valid_pipe;
-  logic [4:1][4:0]       match_index_pipe;
+  logic [4:2]            match_valid_pipe;
+  logic [4:2][4:0]       match_index_pipe;
   logic [4:1][DEPTH-1:0] vec_a_pipe;
   logic [4:1][DEPTH-1:0] vec_b_pipe;
   logic [4:0]            hsh_entry;
@@ -240,8 +241,8 @@ module fdb_select #(
     mask_a_pipe      <= {mask_a_pipe[3:1], hsh_mask_a};
     mask_b_pipe      <= {mask_b_pipe[3:1], hsh_mask_b};
     index_pipe       <= {index_pipe[3:1], hsh_entry};
-    match_valid_pipe <= {match_valid_pipe[3:1], match_valid};
-    match_index_pipe <= {match_index_pipe[3:1], match_index};
+    match_valid_pipe <= {match_valid_pipe[3:2], match_valid};
+    match_index_pipe <= {match_index_pipe[3:2], match_index};
     vec_a_pipe       <= {vec_a_pipe[3:1], bucket_vec_a};
     vec_b_pipe       <= {vec_b_pipe[3:1], bucket_vec_b};
   end

@@ -46,7 +46,8 @@ module fdb_table (
   logic [53:0] adr_key;
   logic [53:0] rd_key;
   logic [53:0] cmp_key;
-  logic [2:0]  adr_way;
+  logic [5:0]  adr_way;
+  logic [63:0] read_word;
   logic [3:0]  adr_flush_port;
   logic        adr_flush_all;
 
@@ -63,7 +64,7 @@ module fdb_table (
 
   // Copy the host operands, which hold still from HSH to SEL, to keep their fanout local
   always_ff @(posedge clk) begin
-    adr_way        <= read_way;
+    adr_way        <= 6'd1 << read_way;
     adr_flush_port <= flush_port;
     adr_flush_all  <= flush_all;
   end
@@ -108,7 +109,18 @@ module fdb_table (
       port[w] <= rdata[w][57:54];
       stat[w] <= rdata[w][58];
     end
-    word <= rdata[adr_way];
+  end
+
+  // Pick the read word with the one-hot way, an AND-OR behind the memories rather than a multiplexer tree
+  always_comb begin
+    read_word = '0;
+    for (int w = 0; w < 6; w++) begin
+      read_word = read_word | (adr_way[w] ? rdata[w] : 64'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= read_word;
   end
 
 endmodule
