@@ -483,6 +483,8 @@ Command sequence
 Read STATUS until bit 0 is 0, then read bit 1. If it is 0 the command was cut short by a ring reset and you may
 issue it again. The request, acknowledge and busy levels each pass a two-flop synchronizer, so a command without a
 table access keeps the node busy for several ``clk_ring`` cycles. A FLUSH takes about 7,000 ``clk_core`` cycles.
+LOOKUP, INSERT, DELETE and WRITE enter the core's pipeline one ``clk_core`` cycle after READ and FLUSH would, so
+their acknowledge rises one ``clk_core`` cycle later for the same traffic.
 
 Reset behaviour
 ===============

@@ -165,16 +165,17 @@ The stage cycles below are counted from the cycle h in which an operation is at 
      - Place
    * - IN
      - before HSH
-     - Request register, slot assignment
+     - Request register, slot assignment, next-key register. Both hashes and the key check against every pending
+       entry are made from the next-key register in h-1
      - West column
    * - HSH
      - h
-     - Both hashes, key and bucket check against every pending entry, youngest-match select, entry allocation
+     - Bucket check against every pending entry, key hits registered, entry allocation
      - West column beside the queue
    * - ADR
      - h+1
      - Address, control, key and write data registered at each channel mouth. The macros sample them at the end of
-       the cycle
+       the cycle. In the queue, youngest-match select from the registered hits and the host wait vector
      - Channel mouths
    * - RD
      - h+2
@@ -299,7 +300,9 @@ Rules at HSH and SEL
 
 1. At HSH the operation's key, if it has one, is compared with the key of every live matching entry. The youngest
    match is selected and its index travels to SEL. Two bucket-match vectors travel with it, one of the live entries
-   whose bucket A equals the operation's, and one for bucket B.
+   whose bucket A equals the operation's, and one for bucket B. The hits are registered at HSH and the youngest is
+   selected from them in h+1. Only entries allocated at HSH change their order in that cycle, and they hold no hit,
+   so the selection is that of HSH.
 2. At SEL a source entry resolves. The carried entry's answer, if any, overrides the table's. The source entry
    becomes a write (learn or move) or is released, and in both cases it keeps its answer.
 3. A released entry whose answer came from an older pending write mirrors that write, and stops matching when
@@ -414,6 +417,12 @@ sees the acknowledge low again, so a command re-run after a core reset uses the 
 
 The core turns each command into host operations, one at a time, that enter the pipeline in W slots with top
 priority. A command is complete when its result is known and every write and age write it makes has issued.
+
+The first operation of READ and FLUSH is offered to the intake in the first cycle after the copy. LOOKUP, INSERT,
+DELETE and WRITE are offered from the second cycle, because the intake registers the key that HSH will hash and
+compare a cycle ahead, from the copy. Each further flush step is offered in the cycle after the previous one
+completes. A host entry allocated at HSH in cycle h gets its wait vector in h+1, masked by the entries still live
+then. It cannot be ready to issue before its SEL in h+4, so the later vector delays no write.
 
 .. list-table::
    :header-rows: 1
