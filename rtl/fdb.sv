@@ -344,6 +344,7 @@ module fdb #(
   // Check hazards in the pending-key queue
   logic                          match_valid;
   logic [4:0]                    match_index;
+  logic [PENDING_DEPTH-1:0]      match_pick;
   logic [PENDING_DEPTH-1:0]      bucket_vec_a;
   logic [PENDING_DEPTH-1:0]      bucket_vec_b;
   logic [4:0]                    alloc_index;
@@ -371,6 +372,7 @@ module fdb #(
   logic                          res_release;
   logic                          res_from_entry;
   logic [4:0]                    res_match_index;
+  logic [PENDING_DEPTH-1:0]      res_match_pick;
   logic                          res_host_next;
   logic                          res_host_next_write;
   logic [PENDING_DEPTH-1:0]      ent_clear;
@@ -420,6 +422,7 @@ module fdb #(
     .host_data           (host_data),
     .match_valid         (match_valid),
     .match_index         (match_index),
+    .match_pick          (match_pick),
     .bucket_vec_a        (bucket_vec_a),
     .bucket_vec_b        (bucket_vec_b),
     .alloc_index         (alloc_index),
@@ -462,6 +465,7 @@ module fdb #(
     .res_release         (res_release),
     .res_from_entry      (res_from_entry),
     .res_match_index     (res_match_index),
+    .res_match_pick      (res_match_pick),
     .res_host_next       (res_host_next),
     .res_host_next_write (res_host_next_write),
     .ent_clear           (ent_clear),
@@ -574,6 +578,7 @@ module fdb #(
     .alloc_index         (alloc_index),
     .match_valid         (match_valid),
     .match_index         (match_index),
+    .match_pick          (match_pick),
     .bucket_vec_a        (bucket_vec_a),
     .bucket_vec_b        (bucket_vec_b),
     .host_target_a       (host_target_a),
@@ -639,6 +644,7 @@ module fdb #(
     .res_release         (res_release),
     .res_from_entry      (res_from_entry),
     .res_match_index     (res_match_index),
+    .res_match_pick      (res_match_pick),
     .res_host_next       (res_host_next),
     .res_host_next_write (res_host_next_write),
     .result_push         (result_push),

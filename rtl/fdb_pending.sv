@@ -35,6 +35,7 @@ module fdb_pending #(
   // hazard check results at HSH
   output logic                  match_valid,
   output logic [4:0]            match_index,
+  output logic [DEPTH-1:0]      match_pick,
   output logic [DEPTH-1:0]      bucket_vec_a,
   output logic [DEPTH-1:0]      bucket_vec_b,
   output logic [4:0]            alloc_index,
@@ -85,6 +86,7 @@ module fdb_pending #(
   input  logic                  res_release,
   input  logic                  res_from_entry,
   input  logic [4:0]            res_match_index,
+  input  logic [DEPTH-1:0]      res_match_pick,
   input  logic                  res_host_next,
   input  logic                  res_host_next_write,
 
@@ -390,6 +392,7 @@ module fdb_pending #(
       youngest[i] = hit_q[i] & ~newer;
     end
     match_valid = |hit_q;
+    match_pick  = youngest;
     match_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (youngest[e]) begin
@@ -671,9 +674,19 @@ module fdb_pending #(
   logic       mirror_issuing;
 
   assign issuing        = issue_valid & issue_write;
-  assign mirror_direct  = pend_eff[res_match_index] & write_eff[res_match_index];
-  assign mirror_chained = matching_eff[res_match_index] & mirror[res_match_index];
-  assign mirror_target  = mirror_direct ? res_match_index : mirror_index[res_match_index];
+  logic [4:0] mirror_onward;
+
+  // Read the resolution's entry through its one-hot pick
+  always_comb begin
+    mirror_onward = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      mirror_onward = mirror_onward | (res_match_pick[e] ? mirror_index[e] : 5'd0);
+    end
+  end
+
+  assign mirror_direct  = |(res_match_pick & pend_eff & write_eff);
+  assign mirror_chained = |(res_match_pick & matching_eff & mirror);
+  assign mirror_target  = mirror_direct ? res_match_index : mirror_onward;
   assign mirror_issuing = issuing & (cand_index_q == mirror_target);
   assign mirror_ok      = res_from_entry & (mirror_direct | mirror_chained) & ~mirror_issuing;
 

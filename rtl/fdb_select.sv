@@ -19,6 +19,7 @@ module fdb_select #(
   input  logic [4:0]            alloc_index,
   input  logic                  match_valid,
   input  logic [4:0]            match_index,
+  input  logic [DEPTH-1:0]      match_pick,
   input  logic [DEPTH-1:0]      bucket_vec_a,
   input  logic [DEPTH-1:0]      bucket_vec_b,
 
@@ -96,6 +97,7 @@ module fdb_select #(
   output logic                  res_release,
   output logic                  res_from_entry,
   output logic [4:0]            res_match_index,
+  output logic [DEPTH-1:0]      res_match_pick,
   output logic                  res_host_next,
   output logic                  res_host_next_write,
 
@@ -218,6 +220,7 @@ module fdb_select #(
   logic [4:1][4:0]       index_pipe;
   logic [4:2]            match_valid_pipe;
   logic [4:2][4:0]       match_index_pipe;
+  logic [4:2][DEPTH-1:0] match_pick_pipe;
   logic [4:1][DEPTH-1:0] vec_a_pipe;
   logic [4:1][DEPTH-1:0] vec_b_pipe;
   logic [4:0]            hsh_entry;
@@ -243,6 +246,7 @@ module fdb_select #(
     index_pipe       <= {index_pipe[3:1], hsh_entry};
     match_valid_pipe <= {match_valid_pipe[3:2], match_valid};
     match_index_pipe <= {match_index_pipe[3:2], match_index};
+    match_pick_pipe  <= {match_pick_pipe[3:2], match_pick};
     vec_a_pipe       <= {vec_a_pipe[3:1], bucket_vec_a};
     vec_b_pipe       <= {vec_b_pipe[3:1], bucket_vec_b};
   end
@@ -352,16 +356,52 @@ module fdb_select #(
   logic [8:0] early_bucket;
   logic       early_victim;
 
+  // Read the matched entry through its one-hot pick
+  logic [DEPTH-1:0] cmp_match_pick;
+  logic             pick_present;
+  logic             pick_table;
+  logic [2:0]       pick_way;
+  logic [3:0]       pick_port;
+  logic             pick_static;
+  logic [8:0]       pick_bucket_a;
+  logic [8:0]       pick_bucket_b;
+  logic             pick_victim;
+
+  assign cmp_match_pick = match_pick_pipe[3];
+
+  always_comb begin
+    pick_present  = 1'b0;
+    pick_table    = 1'b0;
+    pick_way      = '0;
+    pick_port     = '0;
+    pick_static   = 1'b0;
+    pick_bucket_a = '0;
+    pick_bucket_b = '0;
+    pick_victim   = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (cmp_match_pick[e]) begin
+        pick_present  = pick_present | stored_present[e];
+        pick_table    = pick_table | stored_table[e];
+        pick_way      = pick_way | stored_way[e];
+        pick_port     = pick_port | stored_port[e];
+        pick_static   = pick_static | stored_static[e];
+        pick_bucket_a = pick_bucket_a | ent_bucket_a[e];
+        pick_bucket_b = pick_bucket_b | ent_bucket_b[e];
+        pick_victim   = pick_victim | raw_victim[e];
+      end
+    end
+  end
+
   assign cmp_match_index = match_index_pipe[3];
   assign cmp_applied     = fix_load_q & (fix_index_q == cmp_match_index);
-  assign early_table     = cmp_applied ? fix_table_q : stored_table[cmp_match_index];
-  assign early_way       = cmp_applied ? fix_way_q : stored_way[cmp_match_index];
-  assign early_port      = cmp_applied ? fix_port_q : stored_port[cmp_match_index];
-  assign early_static    = cmp_applied ? fix_static_q : stored_static[cmp_match_index];
-  assign early_bucket    = early_table ? ent_bucket_b[cmp_match_index] : ent_bucket_a[cmp_match_index];
-  assign early_victim    = raw_victim[cmp_match_index] & (early_table == host_table) & (early_way == host_way)
+  assign early_table     = cmp_applied ? fix_table_q : pick_table;
+  assign early_way       = cmp_applied ? fix_way_q : pick_way;
+  assign early_port      = cmp_applied ? fix_port_q : pick_port;
+  assign early_static    = cmp_applied ? fix_static_q : pick_static;
+  assign early_bucket    = early_table ? pick_bucket_b : pick_bucket_a;
+  assign early_victim    = pick_victim & (early_table == host_table) & (early_way == host_way)
                          & (early_bucket == host_bucket);
-  assign early_present   = (cmp_applied ? fix_present_q : stored_present[cmp_match_index]) & ~early_victim;
+  assign early_present   = (cmp_applied ? fix_present_q : pick_present) & ~early_victim;
 
   logic [5:0] clear_q_a;
   logic [5:0] clear_q_b;
@@ -601,6 +641,7 @@ module fdb_select #(
     res_release         = 1'b0;
     res_from_entry      = 1'b0;
     res_match_index     = sel_match_index;
+    res_match_pick      = match_pick_pipe[4];
     res_host_next       = 1'b0;
     res_host_next_write = 1'b0;
     result_push         = 1'b0;
