@@ -20,7 +20,7 @@ OPENROAD := $(PIN) openroad -no_init -exit
 YOSYS    := $(PIN) yosys -q
 
 .PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
-  bench mutants ci model clean FORCE
+  bench mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -265,6 +265,15 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+
+# Pre-layout timing with the hierarchy kept, worst arrival by endpoint family
+PRELAYOUT := $(BUILD)/prelayout
+prelayout:
+	@mkdir -p $(PRELAYOUT)
+	OUT=$(PRELAYOUT) $(YOSYS) -l $(PRELAYOUT)/yosys.log -c scripts/prelayout_synth.tcl
+	OUT=$(PRELAYOUT) $(PIN) sta -no_init -exit scripts/prelayout_timing.tcl > $(PRELAYOUT)/sta.log 2>&1 \
+	  || { tail -20 $(PRELAYOUT)/sta.log; exit 1; }
+	python3 scripts/prelayout_families.py $(PRELAYOUT)/endpoints.rpt | tee $(PRELAYOUT)/families.txt
 
 # Continuous integration
 CI_STEPS := bench mutants check-spef-opens-test place check-floorplan check-floorplan-test early
