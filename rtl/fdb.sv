@@ -111,6 +111,7 @@ module fdb #(
   logic        hop_valid;
   logic        hop_ready;
   logic [2:0]  hop_kind;
+  logic        hop_raw;
   logic [53:0] hop_key;
   logic        hop_table;
   logic [8:0]  hop_bucket;
@@ -163,6 +164,7 @@ module fdb #(
     .hop_valid       (hop_valid),
     .hop_ready       (hop_ready),
     .hop_kind        (hop_kind),
+    .hop_raw         (hop_raw),
     .hop_key         (hop_key),
     .hop_table       (hop_table),
     .hop_bucket      (hop_bucket),
@@ -193,8 +195,8 @@ module fdb #(
   logic        result_room;
   logic        intake_want;
   logic        intake_grant;
-  logic        host_raw_swept;
-  logic [5:0]  host_way_bit;
+  logic [5:0]  host_target_a;
+  logic [5:0]  host_target_b;
   logic [8:0]  expiry_bucket;
   logic [53:0] hash_key;
   logic        host_want;
@@ -221,6 +223,8 @@ module fdb #(
   logic [8:0]  hash_a;
   logic [8:0]  hash_b;
   logic [3:0]  hsh_op;
+  logic        hsh_alloc;
+  logic        hsh_host;
   logic        hsh_group;
   logic [11:0] hsh_tag;
   logic [3:0]  hsh_src;
@@ -265,6 +269,7 @@ module fdb #(
     .hop_valid        (hop_valid),
     .hop_ready        (hop_ready),
     .hop_kind         (hop_kind),
+    .hop_raw          (hop_raw),
     .hop_key          (hop_key),
     .hop_table        (hop_table),
     .hop_bucket       (hop_bucket),
@@ -274,8 +279,8 @@ module fdb #(
     .hop_static       (hop_static),
     .hop_all          (hop_all),
     .hdone            (hdone),
-    .host_raw_swept   (host_raw_swept),
-    .host_way_bit     (host_way_bit),
+    .host_target_a    (host_target_a),
+    .host_target_b    (host_target_b),
     .sweep_bucket     (expiry_bucket),
     .host_want        (host_want),
     .host_reserved    (host_reserved),
@@ -302,6 +307,8 @@ module fdb #(
     .hash_a           (hash_a),
     .hash_b           (hash_b),
     .hsh_op           (hsh_op),
+    .hsh_alloc        (hsh_alloc),
+    .hsh_host         (hsh_host),
     .hsh_group        (hsh_group),
     .hsh_tag          (hsh_tag),
     .hsh_src          (hsh_src),
@@ -337,6 +344,7 @@ module fdb #(
   // Check hazards in the pending-key queue
   logic                          match_valid;
   logic [4:0]                    match_index;
+  logic [PENDING_DEPTH-1:0]      match_pick;
   logic [PENDING_DEPTH-1:0]      bucket_vec_a;
   logic [PENDING_DEPTH-1:0]      bucket_vec_b;
   logic [4:0]                    alloc_index;
@@ -346,6 +354,7 @@ module fdb #(
   logic                          expiry_alloc;
   logic                          expiry_table;
   logic [5:0]                    expiry_mask;
+  logic [5:0]                    expiry_ways;
   logic                          res_valid_sel;
   logic                          res_source;
   logic [4:0]                    res_index;
@@ -363,6 +372,7 @@ module fdb #(
   logic                          res_release;
   logic                          res_from_entry;
   logic [4:0]                    res_match_index;
+  logic [PENDING_DEPTH-1:0]      res_match_pick;
   logic                          res_host_next;
   logic                          res_host_next_write;
   logic [PENDING_DEPTH-1:0]      ent_clear;
@@ -397,6 +407,8 @@ module fdb #(
     .host_want           (host_want),
     .host_reserved       (host_reserved),
     .hsh_op              (hsh_op),
+    .hsh_alloc           (hsh_alloc),
+    .hsh_host            (hsh_host),
     .hsh_group           (hsh_group),
     .hsh_key             (hsh_key),
     .lookup_key          (lookup_key),
@@ -410,6 +422,7 @@ module fdb #(
     .host_data           (host_data),
     .match_valid         (match_valid),
     .match_index         (match_index),
+    .match_pick          (match_pick),
     .bucket_vec_a        (bucket_vec_a),
     .bucket_vec_b        (bucket_vec_b),
     .alloc_index         (alloc_index),
@@ -452,6 +465,7 @@ module fdb #(
     .res_release         (res_release),
     .res_from_entry      (res_from_entry),
     .res_match_index     (res_match_index),
+    .res_match_pick      (res_match_pick),
     .res_host_next       (res_host_next),
     .res_host_next_write (res_host_next_write),
     .ent_clear           (ent_clear),
@@ -564,10 +578,11 @@ module fdb #(
     .alloc_index         (alloc_index),
     .match_valid         (match_valid),
     .match_index         (match_index),
+    .match_pick          (match_pick),
     .bucket_vec_a        (bucket_vec_a),
     .bucket_vec_b        (bucket_vec_b),
-    .host_raw_swept      (host_raw_swept),
-    .host_way_bit        (host_way_bit),
+    .host_target_a       (host_target_a),
+    .host_target_b       (host_target_b),
     .host_kind           (host_kind),
     .host_key            (host_key),
     .host_table          (host_table),
@@ -611,7 +626,7 @@ module fdb #(
     .form_valid          (expiry_alloc),
     .form_table          (expiry_table),
     .form_bucket         (expiry_bucket),
-    .form_mask           (expiry_mask),
+    .form_ways           (expiry_ways),
     .res_valid           (res_valid_sel),
     .res_source          (res_source),
     .res_index           (res_index),
@@ -629,6 +644,7 @@ module fdb #(
     .res_release         (res_release),
     .res_from_entry      (res_from_entry),
     .res_match_index     (res_match_index),
+    .res_match_pick      (res_match_pick),
     .res_host_next       (res_host_next),
     .res_host_next_write (res_host_next_write),
     .result_push         (result_push),
@@ -687,6 +703,7 @@ module fdb #(
     .expiry_table    (expiry_table),
     .expiry_bucket   (expiry_bucket),
     .expiry_mask     (expiry_mask),
+    .expiry_ways     (expiry_ways),
     .sel_write_a     (age_write_a),
     .sel_bucket_a    (age_bucket_a),
     .sel_mask_a      (age_mask_a),

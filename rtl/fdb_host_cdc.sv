@@ -28,6 +28,7 @@ module fdb_host_cdc (
   output logic        hop_valid,
   input  logic        hop_ready,
   output logic [2:0]  hop_kind,
+  output logic        hop_raw,
   output logic [53:0] hop_key,
   output logic        hop_table,
   output logic [8:0]  hop_bucket,
@@ -59,7 +60,8 @@ module fdb_host_cdc (
   localparam logic [3:0] OP_SETTINGS_READ  = 4'd8;
   localparam logic [3:0] OP_COUNTERS       = 4'd9;
 
-  localparam logic [2:0] KIND_INIT = 3'd0;
+  localparam logic [2:0] KIND_INIT  = 3'd0;
+  localparam logic [2:0] KIND_WRITE = 3'd2;
 
   localparam logic [9:0]  DEFAULT_LEARN_EN   = 10'h3FF;
   localparam logic [31:0] DEFAULT_AGE_PERIOD = 32'd29_296_875;
@@ -82,10 +84,16 @@ module fdb_host_cdc (
   logic        flush_step;
   logic        complete;
   logic        settings_load;
+  logic        init_q;
+  logic        run_q;
+  logic        fresh_q;
   logic [8:0]  bucket_count;
   logic [63:0] local_word;
 
   logic [3:0]  op_code;
+  logic        op_hop;
+  logic        op_write;
+  logic        op_unkeyed;
   logic [53:0] op_key;
   logic        op_table;
   logic [8:0]  op_bucket;
@@ -164,7 +172,7 @@ module fdb_host_cdc (
           if (!op_is_hop) begin
             core_ack <= 1'b1;
             state    <= STATE_ACK;
-          end else if (hop_ready) begin
+          end else if (hop_valid && hop_ready) begin
             state <= STATE_WAIT;
           end
         end
@@ -191,6 +199,23 @@ module fdb_host_cdc (
     end
   end
 
+  // Keep the offering states in flags of their own
+  // The intake's slot choice waits on the offer, so the offer starts from flip-flops rather than from a
+  // decode of the state register. A command that hashes or compares a key is offered from its second
+  // cycle in STATE_RUN, once its copy has settled, because the intake registers the next key from the
+  // copy a cycle ahead. READ, FLUSH and each flush step are offered at once.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      init_q  <= 1'b1;
+      run_q   <= 1'b0;
+      fresh_q <= 1'b0;
+    end else begin
+      init_q  <= (state == STATE_INIT) & ~(hop_ready & last_bucket);
+      run_q   <= ((state == STATE_RUN) & op_is_hop & ~(hop_valid & hop_ready)) | flush_step;
+      fresh_q <= take;
+    end
+  end
+
   // Copy the command once, in the cycle the request is first seen
   // The gate also opens during reset, so that the reset takes effect even when the synchronized reset never had a falling edge.
   fdb_clock_gate u_copy_gate (
@@ -203,6 +228,9 @@ module fdb_host_cdc (
   always_ff @(posedge clk_copy or negedge rst_core_n) begin
     if (!rst_core_n) begin
       op_code       <= 4'h0;
+      op_hop        <= 1'b0;
+      op_write      <= 1'b0;
+      op_unkeyed    <= 1'b0;
       op_key        <= 54'h0;
       op_table      <= 1'b0;
       op_bucket     <= 9'h000;
@@ -216,6 +244,9 @@ module fdb_host_cdc (
       op_age_period <= 32'h0;
     end else begin
       op_code       <= cmd_opcode;
+      op_hop        <= (cmd_opcode >= OP_READ) & (cmd_opcode <= OP_FLUSH);
+      op_write      <= cmd_opcode[2:0] == KIND_WRITE;
+      op_unkeyed    <= (cmd_opcode == OP_READ) | (cmd_opcode == OP_FLUSH);
       op_key        <= cmd_key;
       op_table      <= cmd_table;
       op_bucket     <= cmd_bucket;
@@ -231,8 +262,9 @@ module fdb_host_cdc (
   end
 
   // Offer host operations
-  assign hop_valid  = (state == STATE_INIT) | ((state == STATE_RUN) & op_is_hop);
+  assign hop_valid  = init_q | (run_q & op_hop) | (fresh_q & op_unkeyed);
   assign hop_kind   = (state == STATE_INIT) ? KIND_INIT : op_code[2:0];
+  assign hop_raw    = op_write;
   assign hop_bucket = ((state == STATE_INIT) | op_is_flush) ? bucket_count : op_bucket;
   assign hop_key    = op_key;
   assign hop_table  = op_table;

@@ -23,6 +23,7 @@ module fdb_intake (
   input  logic        hop_valid,
   output logic        hop_ready,
   input  logic [2:0]  hop_kind,
+  input  logic        hop_raw,
   input  logic [53:0] hop_key,
   input  logic        hop_table,
   input  logic [8:0]  hop_bucket,
@@ -32,8 +33,8 @@ module fdb_intake (
   input  logic        hop_static,
   input  logic        hop_all,
   input  logic        hdone,
-  output logic        host_raw_swept,
-  output logic [5:0]  host_way_bit,
+  output logic [5:0]  host_target_a,
+  output logic [5:0]  host_target_b,
   input  logic [8:0]  sweep_bucket,
   output logic        host_want,
   input  logic        host_reserved,
@@ -64,6 +65,8 @@ module fdb_intake (
   input  logic [8:0]  hash_a,
   input  logic [8:0]  hash_b,
   output logic [3:0]  hsh_op,
+  output logic        hsh_alloc,
+  output logic        hsh_host,
   output logic        hsh_group,
   output logic [11:0] hsh_tag,
   output logic [3:0]  hsh_src,
@@ -188,22 +191,33 @@ module fdb_intake (
   assign issue_index = cand_index;
 
   // Decode a raw write when it is taken, and compare its bucket with the swept one
-  // in every cycle, so the sweep reads its host target from registers.
+  // in every cycle, so the sweep reads its host target from registers. The target
+  // is kept as the written way of each table, to keep the host table and way
+  // registers off the sweep's and SEL's paths.
+  logic [5:0] hop_way_bit;
+  logic [5:0] host_way_bit;
+
+  assign hop_way_bit = 6'd1 << hop_way;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_busy_q    <= 1'b0;
-      host_raw       <= 1'b0;
-      host_raw_swept <= 1'b0;
+      host_busy_q   <= 1'b0;
+      host_raw      <= 1'b0;
+      host_target_a <= '0;
+      host_target_b <= '0;
     end else if (take_hop && hop_kind != HK_INIT) begin
-      host_busy_q    <= 1'b1;
-      host_raw       <= hop_kind == HK_WRITE;
-      host_raw_swept <= (hop_kind == HK_WRITE) & (hop_bucket == sweep_bucket);
+      host_busy_q   <= 1'b1;
+      host_raw      <= hop_kind == HK_WRITE;
+      host_target_a <= ((hop_kind == HK_WRITE) && (hop_bucket == sweep_bucket) && !hop_table) ? hop_way_bit : 6'd0;
+      host_target_b <= ((hop_kind == HK_WRITE) && (hop_bucket == sweep_bucket) && hop_table) ? hop_way_bit : 6'd0;
     end else if (hdone) begin
-      host_busy_q    <= 1'b0;
-      host_raw       <= 1'b0;
-      host_raw_swept <= 1'b0;
+      host_busy_q   <= 1'b0;
+      host_raw      <= 1'b0;
+      host_target_a <= '0;
+      host_target_b <= '0;
     end else begin
-      host_raw_swept <= host_raw & (host_bucket == sweep_bucket);
+      host_target_a <= (host_raw && (host_bucket == sweep_bucket) && !host_table) ? host_way_bit : 6'd0;
+      host_target_b <= (host_raw && (host_bucket == sweep_bucket) && host_table) ? host_way_bit : 6'd0;
     end
   end
 
@@ -218,7 +232,7 @@ module fdb_intake (
   );
 
   always_ff @(posedge host_clock) begin
-    host_way_bit <= 6'd1 << hop_way;
+    host_way_bit <= hop_way_bit;
     host_kind    <= hop_kind;
     host_key     <= hop_key;
     host_table   <= hop_table;
@@ -230,16 +244,23 @@ module fdb_intake (
     host_all     <= hop_all;
   end
 
-  // Hash the next lookup's key a cycle before HSH
-  always_comb begin
-    if (lookup_due[0]) begin
-      hash_key = {in_fid, in_da};
-    end else if (lookup_due[1]) begin
-      hash_key = {in_fid, in_sa};
+  // Register the next lookup's key a cycle ahead, to hash and compare it a cycle before HSH
+  // A frame's destination address is taken from the request in the cycle it is accepted. A request is
+  // never accepted in the cycle before the source address is due, and a host command is offered only
+  // once its copy has settled, so every arm holds the key of the operation that the next HSH cycle takes.
+  logic [53:0] next_key_q;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      next_key_q <= {req_fid, req_da};
+    end else if (lookup_due[0]) begin
+      next_key_q <= {in_fid, in_sa};
     end else begin
-      hash_key = hop_key;
+      next_key_q <= hop_raw ? hop_data[53:0] : hop_key;
     end
   end
+
+  assign hash_key = next_key_q;
 
   // Decide whether the next operation checks its key against the pending entries
   logic hop_data_good;
@@ -257,8 +278,7 @@ module fdb_intake (
 
   assign hop_checks = (hop_kind == HK_INSERT) | (hop_kind == HK_DELETE) | (hop_kind == HK_LOOKUP)
                     | ((hop_kind == HK_WRITE) & hop_data_good);
-  assign lookup_key = lookup_due[0] ? {in_fid, in_da} : lookup_due[1] ? {in_fid, in_sa}
-                    : (hop_kind == HK_WRITE) ? hop_data[53:0] : hop_key;
+  assign lookup_key = next_key_q;
   assign next_check = lookup_due[0] ? ~in_da[40] : lookup_due[1] ? ~in_sa[40] : (take_hop & hop_checks);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,21 +327,21 @@ module fdb_intake (
     next_raw      = issue_raw;
     if (lookup_due[0]) begin
       next_op       = OP_DA;
-      next_key      = {in_fid, in_da};
+      next_key      = next_key_q;
       next_hash     = 1'b1;
       next_group    = in_da[40];
       next_bucket_a = hash_a;
       next_bucket_b = hash_b;
     end else if (lookup_due[1]) begin
       next_op       = OP_SA;
-      next_key      = {in_fid, in_sa};
+      next_key      = next_key_q;
       next_hash     = 1'b1;
       next_group    = in_sa[40];
       next_bucket_a = hash_a;
       next_bucket_b = hash_b;
     end else if (take_hop) begin
       next_op       = (hop_kind == HK_INIT) ? OP_INIT : OP_HOST;
-      next_key      = (hop_kind == HK_WRITE) ? hop_data[53:0] : hop_key;
+      next_key      = next_key_q;
       next_hash     = hop_keyed;
       next_bucket_a = hop_keyed ? hash_a : hop_bucket;
       next_bucket_b = hop_keyed ? hash_b : hop_bucket;
@@ -338,11 +358,16 @@ module fdb_intake (
     end
   end
 
+  // Decode the queue allocations with the operation, since every entry's enables wait on them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hsh_op <= OP_NONE;
+      hsh_op    <= OP_NONE;
+      hsh_alloc <= 1'b0;
+      hsh_host  <= 1'b0;
     end else begin
-      hsh_op <= next_op;
+      hsh_op    <= next_op;
+      hsh_alloc <= ((next_op == OP_SA) & ~next_group) | (next_op == OP_HOST);
+      hsh_host  <= next_op == OP_HOST;
     end
   end
 

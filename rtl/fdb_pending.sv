@@ -18,6 +18,8 @@ module fdb_pending #(
 
   // operation at HSH
   input  logic [3:0]            hsh_op,
+  input  logic                  hsh_alloc,
+  input  logic                  hsh_host,
   input  logic                  hsh_group,
   input  logic [53:0]           hsh_key,
   input  logic [53:0]           lookup_key,
@@ -33,6 +35,7 @@ module fdb_pending #(
   // hazard check results at HSH
   output logic                  match_valid,
   output logic [4:0]            match_index,
+  output logic [DEPTH-1:0]      match_pick,
   output logic [DEPTH-1:0]      bucket_vec_a,
   output logic [DEPTH-1:0]      bucket_vec_b,
   output logic [4:0]            alloc_index,
@@ -83,6 +86,7 @@ module fdb_pending #(
   input  logic                  res_release,
   input  logic                  res_from_entry,
   input  logic [4:0]            res_match_index,
+  input  logic [DEPTH-1:0]      res_match_pick,
   input  logic                  res_host_next,
   input  logic                  res_host_next_write,
 
@@ -118,6 +122,8 @@ module fdb_pending #(
   localparam logic [2:0] HK_DELETE = 3'd4;
   localparam logic [2:0] HK_FLUSH  = 3'd6;
 
+  localparam int GROUPS = (DEPTH + 3) / 4;
+
   localparam logic [1:0] KIND_SOURCE = 2'd0;
   localparam logic [1:0] KIND_HOST   = 2'd1;
   localparam logic [1:0] KIND_EXPIRY = 2'd2;
@@ -136,6 +142,8 @@ module fdb_pending #(
   // entry state
   logic [DEPTH-1:0]       busy;
   logic [DEPTH-1:0]       freeing;
+  logic [DEPTH-1:0]       freeing_soon;
+  logic [DEPTH-1:0]       allocating;
   logic [DEPTH-1:0]       pend;
   logic [DEPTH-1:0]       matching;
   logic [DEPTH-1:0]       has_write;
@@ -157,35 +165,54 @@ module fdb_pending #(
   logic check_key;
 
   assign data_good    = host_data[59] & parity_good(host_data);
-  assign alloc_source = (hsh_op == OP_SA) & ~hsh_group;
-  assign alloc_host   = hsh_op == OP_HOST;
-  assign alloc_hsh    = alloc_source | alloc_host;
+  assign alloc_source = hsh_alloc & ~hsh_host;
+  assign alloc_host   = hsh_host;
+  assign alloc_hsh    = hsh_alloc;
   assign host_write   = alloc_host & (host_kind == HK_WRITE);
   assign host_keyed   = (host_kind == HK_INSERT) | (host_kind == HK_DELETE) | ((host_kind == HK_WRITE) & data_good);
   assign check_key    = hsh_check;
 
   // Pick free entries
   // A request takes the lowest free entry and an expiry sweep the highest. Each pick is formed one-hot from a
-  // prefix of busy bits, a few gates deep, and the index is encoded from it. With every entry busy both picks
-  // are entry 0, as the index was before. A serial priority chain here was 33 levels deep to the entries'
-  // clock-gate enables and missed setup by 0.96 ns once the gates were clocked early by the tree.
+  // prefix of busy bits and the index is encoded from it. With every entry busy both picks are entry 0. The
+  // picks are registered, formed from the busy bits that the entries will hold in the next cycle, so that an
+  // allocation's entry enables and load multiplexers start from a flip-flop.
   logic [DEPTH-1:0] alloc_pick;
   logic [DEPTH-1:0] sweep_pick;
+  logic [DEPTH-1:0] busy_next;
+  logic [DEPTH-1:0] alloc_pick_next;
+  logic [DEPTH-1:0] sweep_pick_next;
   logic [4:0]       sweep_index;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      alloc_pick[e] = ~busy[e];
-      sweep_pick[e] = ~busy[e];
+      busy_next[e] = allocating[e] | (busy[e] & ~freeing[e]);
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      alloc_pick_next[e] = ~busy_next[e];
+      sweep_pick_next[e] = ~busy_next[e];
       for (int f = 0; f < e; f++) begin
-        alloc_pick[e] = alloc_pick[e] & busy[f];
+        alloc_pick_next[e] = alloc_pick_next[e] & busy_next[f];
       end
       for (int f = e + 1; f < DEPTH; f++) begin
-        sweep_pick[e] = sweep_pick[e] & busy[f];
+        sweep_pick_next[e] = sweep_pick_next[e] & busy_next[f];
       end
     end
-    alloc_pick[0] = alloc_pick[0] | (&busy);
-    sweep_pick[0] = sweep_pick[0] | (&busy);
+    alloc_pick_next[0] = alloc_pick_next[0] | (&busy_next);
+    sweep_pick_next[0] = sweep_pick_next[0] | (&busy_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pick <= DEPTH'(1);
+      sweep_pick <= {1'b1, (DEPTH-1)'(0)};
+    end else begin
+      alloc_pick <= alloc_pick_next;
+      sweep_pick <= sweep_pick_next;
+    end
+  end
+
+  always_comb begin
     alloc_index = '0;
     sweep_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -327,7 +354,6 @@ module fdb_pending #(
   // Compare keys a cycle before HSH, with the key each entry will hold then. The
   // result is used only when the next operation checks its key, and then that key
   // is the lookup key.
-  logic [DEPTH-1:0] allocating;
   logic [DEPTH-1:0] key_same_q;
   logic             next_same;
 
@@ -339,23 +365,34 @@ module fdb_pending #(
     end
   end
 
-  // Select the youngest match
+  // Select the youngest match a cycle after HSH
+  // The hits are registered at HSH and the youngest is picked from them in the next cycle. Only the entries
+  // allocated at HSH change their order then, and they hold no hit.
   logic [DEPTH-1:0] key_hit;
+  logic [DEPTH-1:0] hit_q;
   logic [DEPTH-1:0] youngest;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       key_hit[e] = check_key & matching_eff[e] & key_same_q[e];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q <= key_hit;
+  end
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic newer;
       newer = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        newer = newer | (key_hit[j] & younger[j][i]);
+        newer = newer | (hit_q[j] & younger[j][i]);
       end
-      youngest[i] = key_hit[i] & ~newer;
+      youngest[i] = hit_q[i] & ~newer;
     end
-    match_valid = |key_hit;
+    match_valid = |hit_q;
+    match_pick  = youngest;
     match_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (youngest[e]) begin
@@ -373,21 +410,31 @@ module fdb_pending #(
   end
 
   // Keep the host entry and its wait vector
+  // The wait vector is formed a cycle after HSH, from the registered hits and bucket matches, and is
+  // already masked by the entries still live then. The host entry cannot be ready before SEL.
   logic [DEPTH-1:0] wait_q;
   logic [DEPTH-1:0] wait_live;
   logic [DEPTH-1:0] wait_new;
+  logic [DEPTH-1:0] host_vec_a_q;
+  logic [DEPTH-1:0] host_vec_b_q;
+  logic             host_alloc_q;
   logic [4:0]       host_entry_q;
   logic             host_ready_q;
   logic             host_write_q;
 
   assign wait_live = wait_q & (pend | matching);
 
+  always_ff @(posedge clk) begin
+    host_vec_a_q <= bucket_vec_a;
+    host_vec_b_q <= bucket_vec_b;
+  end
+
   always_comb begin
     case (host_kind)
       HK_INSERT, HK_DELETE: wait_new = youngest;
-      HK_WRITE:             wait_new = youngest | (host_table ? bucket_vec_b : bucket_vec_a);
-      HK_READ:              wait_new = host_table ? bucket_vec_b : bucket_vec_a;
-      HK_FLUSH:             wait_new = bucket_vec_a | bucket_vec_b;
+      HK_WRITE:             wait_new = youngest | (host_table ? host_vec_b_q : host_vec_a_q);
+      HK_READ:              wait_new = host_table ? host_vec_b_q : host_vec_a_q;
+      HK_FLUSH:             wait_new = host_vec_a_q | host_vec_b_q;
       default:              wait_new = '0;
     endcase
   end
@@ -395,13 +442,17 @@ module fdb_pending #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q       <= '0;
+      host_alloc_q <= 1'b0;
       host_entry_q <= '0;
       host_ready_q <= 1'b0;
       host_write_q <= 1'b0;
     end else begin
+      host_alloc_q <= alloc_host;
       if (alloc_host) begin
-        wait_q       <= wait_new;
         host_entry_q <= alloc_index;
+      end
+      if (host_alloc_q) begin
+        wait_q <= wait_new & (pend | matching);
       end else begin
         wait_q <= wait_live;
       end
@@ -490,13 +541,30 @@ module fdb_pending #(
     end
   end
 
+  // Keep the entry at the head of the queue in a register of its own
+  logic [4:0] head_plus;
+  logic [4:0] head_entry_q;
+
+  assign head_plus = (head_q == 5'(DEPTH - 1)) ? 5'd0 : head_q + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_entry_q <= (push && tail_q == head_plus) ? rq_index : write_order[head_plus];
+    end else begin
+      head_entry_q <= (push && tail_q == head_q) ? rq_index : write_order[head_q];
+    end
+  end
+
   // Choose the next write-slot operation a cycle ahead
   // Readiness only ends when the operation issues, so a choice made from this
   // cycle's state still holds in the next one. No choice is made in a cycle
   // that issues, since its state is about to change.
+  // The choice is also formed one-hot, from one-hot picks of each kind.
   logic             host_now;
   logic             learn_now;
   logic [4:0]       next_index;
+  logic [DEPTH-1:0] next_pick;
+  logic [DEPTH-1:0] expiry_pick;
   logic [DEPTH-1:0] cand_pick_q;
   logic [4:0]       cand_index_q;
 
@@ -509,7 +577,46 @@ module fdb_pending #(
     end else if (expiry_any) begin
       next_index = expiry_first;
     end else begin
-      next_index = write_order[head_q];
+      next_index = head_entry_q;
+    end
+  end
+
+  // Pick the lowest waiting expiry through groups of four, to keep the priority shallow
+  logic [GROUPS-1:0] expiry_group;
+  logic [GROUPS-1:0] expiry_below;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      expiry_group[g] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < DEPTH) begin
+          expiry_group[g] = expiry_group[g] | expiry_waiting[4*g+k];
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      expiry_below[g] = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        expiry_below[g] = expiry_below[g] | expiry_group[h];
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      expiry_pick[e] = expiry_waiting[e] & ~expiry_below[e / 4];
+      for (int f = 4 * (e / 4); f < e; f++) begin
+        expiry_pick[e] = expiry_pick[e] & ~expiry_waiting[f];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (host_now) begin
+        next_pick[e] = host_entry_q == 5'(e);
+      end else if (expiry_any) begin
+        next_pick[e] = expiry_pick[e];
+      end else begin
+        next_pick[e] = head_entry_q == 5'(e);
+      end
     end
   end
 
@@ -525,9 +632,7 @@ module fdb_pending #(
       expiry_ready     <= ~issue_valid & ~host_now & expiry_any;
       learn_ready      <= ~issue_valid & ~host_now & ~expiry_any & learn_now;
       cand_index_q     <= next_index;
-      for (int e = 0; e < DEPTH; e++) begin
-        cand_pick_q[e] <= next_index == 5'(e);
-      end
+      cand_pick_q      <= next_pick;
     end
   end
 
@@ -559,22 +664,36 @@ module fdb_pending #(
     end
   end
 
-  // A released entry mirrors the pending write its answer came from. Both tests
-  // exclude a write issuing in this very cycle, so no mirror outlives its write.
+  // A released entry mirrors the pending write its answer came from. The entry it reads either still
+  // holds that write (pending) or mirrors it itself, never both, so the target is known from registers and
+  // the resolution applied now. Only the test against a write issuing in this very cycle waits for the
+  // issue, so no mirror outlives its write.
   logic       issuing;
   logic       mirror_direct;
   logic       mirror_chained;
+  logic       mirror_issuing;
 
   assign issuing        = issue_valid & issue_write;
-  assign mirror_direct  = pend_eff[res_match_index] & write_eff[res_match_index] & ~(issuing & (cand_index_q == res_match_index));
-  assign mirror_chained = matching_eff[res_match_index] & mirror[res_match_index] & ~(issuing & (cand_index_q == mirror_index[res_match_index]));
-  assign mirror_ok      = res_from_entry & (mirror_direct | mirror_chained);
+  logic [4:0] mirror_onward;
+
+  // Read the resolution's entry through its one-hot pick
+  always_comb begin
+    mirror_onward = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      mirror_onward = mirror_onward | (res_match_pick[e] ? mirror_index[e] : 5'd0);
+    end
+  end
+
+  assign mirror_direct  = |(res_match_pick & pend_eff & write_eff);
+  assign mirror_chained = |(res_match_pick & matching_eff & mirror);
+  assign mirror_target  = mirror_direct ? res_match_index : mirror_onward;
+  assign mirror_issuing = issuing & (cand_index_q == mirror_target);
+  assign mirror_ok      = res_from_entry & (mirror_direct | mirror_chained) & ~mirror_issuing;
 
   // Compare the applied answer's way with a raw write's target once for every entry
   logic applied_way;
 
   assign applied_way = (rq_table == host_table) & (rq_way == host_way);
-  assign mirror_target  = mirror_direct ? res_match_index : mirror_index[res_match_index];
 
   // entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -585,6 +704,8 @@ module fdb_pending #(
     logic       overwritten;
     logic       stored_place;
     logic       applied_place;
+    logic       place_a_q;
+    logic       place_b_q;
     logic       issue;
     logic       mirror_end;
     logic       key_clock;
@@ -618,8 +739,8 @@ module fdb_pending #(
     assign mirror_late = issuing & (cand_index_q == rq_mirror_index);
     assign issue       = issuing & cand_pick_q[e];
     assign mirror_end  = matching_q & mirror_q & issuing & (mirror_index_q == cand_index_q);
-    assign stored_place  = (table_q == host_table) & (way_q == host_way) & ((table_q ? bucket_b_q : bucket_a_q) == host_bucket);
-    assign applied_place = applied_way & ((rq_table ? bucket_b_q : bucket_a_q) == host_bucket);
+    assign stored_place  = (table_q == host_table) & (way_q == host_way) & (table_q ? place_b_q : place_a_q);
+    assign applied_place = applied_way & (rq_table ? place_b_q : place_a_q);
     assign overwritten   = raw_resolve & other_q[e]
                          & (apply_load[e] ? (rq_present & applied_place) : (present_q & stored_place));
 
@@ -708,6 +829,14 @@ module fdb_pending #(
       bucket_b_q <= take_sweep ? expiry_bucket : hsh_bucket_b;
     end
 
+    // Compare the buckets with a raw write's target a cycle ahead
+    // A raw write resolves four cycles after its host registers load, and the entries whose answers it
+    // can take away were allocated before it, so neither side of the compare changes in the cycle before.
+    always_ff @(posedge clk) begin
+      place_a_q <= bucket_a_q == host_bucket;
+      place_b_q <= bucket_b_q == host_bucket;
+    end
+
     // Load answer and write target at allocation and resolution
     fdb_clock_gate u_answer_gate (
       .clk       (clk),
@@ -754,6 +883,7 @@ module fdb_pending #(
 
     assign raw_victim[e]   = raw_resolve & other_q[e];
     assign freeing[e]      = retiring_q & (retire_count_q == 2'd3);
+    assign freeing_soon[e] = retiring_q & (retire_count_q == 2'd1);
     assign allocating[e]   = take_hsh | take_sweep;
     assign busy[e]         = busy_q;
     assign pend[e]         = pend_q;
@@ -799,18 +929,36 @@ module fdb_pending #(
   logic [5:0] granted;
 
   // Count free entries in a register, from the entries freed and allocated in each cycle
+  // A retiring entry frees two cycles after its retire count reaches one, so the entries freed in each cycle
+  // are counted two cycles ahead: in groups of four first, then the groups.
+  logic [GROUPS-1:0][2:0] freed_part;
+  logic [GROUPS-1:0][2:0] freed_part_q;
+  logic [5:0]             freed_sum;
+
   always_comb begin
-    freed = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      freed = freed + {5'd0, freeing[e]};
+    for (int g = 0; g < GROUPS; g++) begin
+      freed_part[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < DEPTH) begin
+          freed_part[g] = freed_part[g] + {2'd0, freeing_soon[4*g+k]};
+        end
+      end
+    end
+    freed_sum = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      freed_sum = freed_sum + {3'd0, freed_part_q[g]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_count <= 6'(DEPTH);
+      freed_part_q <= '0;
+      freed        <= '0;
+      free_count   <= 6'(DEPTH);
     end else begin
-      free_count <= free_count + freed - consumed;
+      freed_part_q <= freed_part;
+      freed        <= freed_sum;
+      free_count   <= free_count + freed - consumed;
     end
   end
 

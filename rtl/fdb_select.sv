@@ -19,12 +19,13 @@ module fdb_select #(
   input  logic [4:0]            alloc_index,
   input  logic                  match_valid,
   input  logic [4:0]            match_index,
+  input  logic [DEPTH-1:0]      match_pick,
   input  logic [DEPTH-1:0]      bucket_vec_a,
   input  logic [DEPTH-1:0]      bucket_vec_b,
 
   // host operation register
-  input  logic                  host_raw_swept,
-  input  logic [5:0]            host_way_bit,
+  input  logic [5:0]            host_target_a,
+  input  logic [5:0]            host_target_b,
   input  logic [2:0]            host_kind,
   input  logic [53:0]           host_key,
   input  logic                  host_table,
@@ -76,7 +77,7 @@ module fdb_select #(
   input  logic                  form_valid,
   input  logic                  form_table,
   input  logic [8:0]            form_bucket,
-  input  logic [5:0]            form_mask,
+  input  logic [5:0]            form_ways,
 
   // resolution
   output logic                  res_valid,
@@ -96,6 +97,7 @@ module fdb_select #(
   output logic                  res_release,
   output logic                  res_from_entry,
   output logic [4:0]            res_match_index,
+  output logic [DEPTH-1:0]      res_match_pick,
   output logic                  res_host_next,
   output logic                  res_host_next_write,
 
@@ -172,13 +174,26 @@ module fdb_select #(
     return word;
   endfunction
 
-  function automatic logic [2:0] first_way(input logic [5:0] ways);
+  function automatic logic [5:0] way_bit(input logic [2:0] way);
+    return 6'd1 << way;
+  endfunction
+
+  function automatic logic [5:0] first_bit(input logic [5:0] ways);
+    logic [5:0] first;
+    for (int w = 0; w < 6; w++) begin
+      first[w] = ways[w];
+      for (int v = 0; v < w; v++) begin
+        first[w] = first[w] & ~ways[v];
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [2:0] way_index(input logic [5:0] bits);
     logic [2:0] way;
     way = 3'd0;
-    for (int w = 5; w >= 0; w--) begin
-      if (ways[w]) begin
-        way = 3'(w);
-      end
+    for (int w = 0; w < 6; w++) begin
+      way = way | (bits[w] ? 3'(w) : 3'd0);
     end
     return way;
   endfunction
@@ -193,6 +208,7 @@ module fdb_select #(
   endfunction
 
   // Carry the operation from HSH to SEL
+  // The youngest key match comes from the queue a cycle after HSH.
   logic [4:1][3:0]       op_pipe;
   logic [4:1]            group_pipe;
   logic [4:1][11:0]      tag_pipe;
@@ -202,8 +218,9 @@ module fdb_select #(
   logic [4:1][5:0]       mask_a_pipe;
   logic [4:1][5:0]       mask_b_pipe;
   logic [4:1][4:0]       index_pipe;
-  logic [4:1]            match_valid_pipe;
-  logic [4:1][4:0]       match_index_pipe;
+  logic [4:2]            match_valid_pipe;
+  logic [4:2][4:0]       match_index_pipe;
+  logic [4:2][DEPTH-1:0] match_pick_pipe;
   logic [4:1][DEPTH-1:0] vec_a_pipe;
   logic [4:1][DEPTH-1:0] vec_b_pipe;
   logic [4:0]            hsh_entry;
@@ -227,8 +244,9 @@ module fdb_select #(
     mask_a_pipe      <= {mask_a_pipe[3:1], hsh_mask_a};
     mask_b_pipe      <= {mask_b_pipe[3:1], hsh_mask_b};
     index_pipe       <= {index_pipe[3:1], hsh_entry};
-    match_valid_pipe <= {match_valid_pipe[3:1], match_valid};
-    match_index_pipe <= {match_index_pipe[3:1], match_index};
+    match_valid_pipe <= {match_valid_pipe[3:2], match_valid};
+    match_index_pipe <= {match_index_pipe[3:2], match_index};
+    match_pick_pipe  <= {match_pick_pipe[3:2], match_pick};
     vec_a_pipe       <= {vec_a_pipe[3:1], bucket_vec_a};
     vec_b_pipe       <= {vec_b_pipe[3:1], bucket_vec_b};
   end
@@ -276,6 +294,19 @@ module fdb_select #(
   assign cmp_vec_a    = vec_a_pipe[3];
   assign cmp_vec_b    = vec_b_pipe[3];
 
+  // Take the expiry of this cycle from the ways the sweep formed, less the ways that this stage's age
+  // writes and the host target hold now, as the sweep does for its own mask. The sweep's late mask is
+  // formed again here from the same registers, to keep it off the path to the hits.
+  logic [5:0] sweep_taken_a;
+  logic [5:0] sweep_taken_b;
+  logic [5:0] expiry_a;
+  logic [5:0] expiry_b;
+
+  assign sweep_taken_a = ((age_write_a & age_swept_a) ? age_mask_a : 6'd0) | target_hit_a;
+  assign sweep_taken_b = ((age_write_b & age_swept_b) ? age_mask_b : 6'd0) | target_hit_b;
+  assign expiry_a      = form_ways & ~sweep_taken_a;
+  assign expiry_b      = form_ways & ~sweep_taken_b;
+
   always_comb begin
     early_clear_a = '0;
     early_clear_b = '0;
@@ -296,10 +327,10 @@ module fdb_select #(
       end
     end
     if (form_valid && !form_table && form_bucket == cmp_bucket_a) begin
-      early_clear_a = early_clear_a | form_mask;
+      early_clear_a = early_clear_a | expiry_a;
     end
     if (form_valid && form_table && form_bucket == cmp_bucket_b) begin
-      early_clear_b = early_clear_b | form_mask;
+      early_clear_b = early_clear_b | expiry_b;
     end
   end
 
@@ -325,16 +356,52 @@ module fdb_select #(
   logic [8:0] early_bucket;
   logic       early_victim;
 
+  // Read the matched entry through its one-hot pick
+  logic [DEPTH-1:0] cmp_match_pick;
+  logic             pick_present;
+  logic             pick_table;
+  logic [2:0]       pick_way;
+  logic [3:0]       pick_port;
+  logic             pick_static;
+  logic [8:0]       pick_bucket_a;
+  logic [8:0]       pick_bucket_b;
+  logic             pick_victim;
+
+  assign cmp_match_pick = match_pick_pipe[3];
+
+  always_comb begin
+    pick_present  = 1'b0;
+    pick_table    = 1'b0;
+    pick_way      = '0;
+    pick_port     = '0;
+    pick_static   = 1'b0;
+    pick_bucket_a = '0;
+    pick_bucket_b = '0;
+    pick_victim   = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (cmp_match_pick[e]) begin
+        pick_present  = pick_present | stored_present[e];
+        pick_table    = pick_table | stored_table[e];
+        pick_way      = pick_way | stored_way[e];
+        pick_port     = pick_port | stored_port[e];
+        pick_static   = pick_static | stored_static[e];
+        pick_bucket_a = pick_bucket_a | ent_bucket_a[e];
+        pick_bucket_b = pick_bucket_b | ent_bucket_b[e];
+        pick_victim   = pick_victim | raw_victim[e];
+      end
+    end
+  end
+
   assign cmp_match_index = match_index_pipe[3];
   assign cmp_applied     = fix_load_q & (fix_index_q == cmp_match_index);
-  assign early_table     = cmp_applied ? fix_table_q : stored_table[cmp_match_index];
-  assign early_way       = cmp_applied ? fix_way_q : stored_way[cmp_match_index];
-  assign early_port      = cmp_applied ? fix_port_q : stored_port[cmp_match_index];
-  assign early_static    = cmp_applied ? fix_static_q : stored_static[cmp_match_index];
-  assign early_bucket    = early_table ? ent_bucket_b[cmp_match_index] : ent_bucket_a[cmp_match_index];
-  assign early_victim    = raw_victim[cmp_match_index] & (early_table == host_table) & (early_way == host_way)
+  assign early_table     = cmp_applied ? fix_table_q : pick_table;
+  assign early_way       = cmp_applied ? fix_way_q : pick_way;
+  assign early_port      = cmp_applied ? fix_port_q : pick_port;
+  assign early_static    = cmp_applied ? fix_static_q : pick_static;
+  assign early_bucket    = early_table ? pick_bucket_b : pick_bucket_a;
+  assign early_victim    = pick_victim & (early_table == host_table) & (early_way == host_way)
                          & (early_bucket == host_bucket);
-  assign early_present   = (cmp_applied ? fix_present_q : stored_present[cmp_match_index]) & ~early_victim;
+  assign early_present   = (cmp_applied ? fix_present_q : pick_present) & ~early_victim;
 
   logic [5:0] clear_q_a;
   logic [5:0] clear_q_b;
@@ -410,15 +477,19 @@ module fdb_select #(
   logic [5:0] held_b;
 
   assign clear_a = clear_q_a | ((fix_clear_q & fix_same_a_q) ? fix_mask_a_q : 6'd0)
-                 | ((form_valid & ~form_table & swept_a_q) ? form_mask : 6'd0);
+                 | ((form_valid & ~form_table & swept_a_q) ? expiry_a : 6'd0);
   assign clear_b = clear_q_b | ((fix_clear_q & fix_same_b_q) ? fix_mask_b_q : 6'd0)
-                 | ((form_valid & form_table & swept_b_q) ? form_mask : 6'd0);
+                 | ((form_valid & form_table & swept_b_q) ? expiry_b : 6'd0);
   assign held_a  = held_q_a | ((fix_write_q & fix_vec_a_q) ? fix_mask_a_q : 6'd0);
   assign held_b  = held_q_b | ((fix_write_q & fix_vec_b_q) ? fix_mask_b_q : 6'd0);
 
   // Summarize the table answer
+  // The first hit way is kept one-hot, and its port and flag are picked with it, so the
+  // answer does not wait for a way index to be encoded and decoded again.
   logic [5:0] hit_a;
   logic [5:0] hit_b;
+  logic [5:0] table_bit_a;
+  logic [5:0] table_bit_b;
   logic       table_found;
   logic       table_side;
   logic [2:0] table_way;
@@ -429,9 +500,35 @@ module fdb_select #(
   assign hit_b        = cmp_hit_b & ~clear_b & ~held_b;
   assign table_found  = |hit_a | |hit_b;
   assign table_side   = ~|hit_a;
-  assign table_way    = table_side ? first_way(hit_b) : first_way(hit_a);
-  assign table_port   = table_side ? cmp_port_b[table_way] : cmp_port_a[table_way];
-  assign table_static = table_side ? cmp_static_b[table_way] : cmp_static_a[table_way];
+  assign table_bit_a  = first_bit(hit_a);
+  assign table_bit_b  = table_side ? first_bit(hit_b) : 6'd0;
+  assign table_way    = way_index(table_bit_a | table_bit_b);
+
+  // Judge every way for a move and for aging before the first hit is known
+  logic [5:0] moved_a;
+  logic [5:0] moved_b;
+  logic       table_dynamic;
+  logic       table_move;
+
+  always_comb begin
+    for (int w = 0; w < 6; w++) begin
+      moved_a[w] = ~cmp_static_a[w] & (cmp_port_a[w] != sel_src);
+      moved_b[w] = ~cmp_static_b[w] & (cmp_port_b[w] != sel_src);
+    end
+  end
+
+  always_comb begin
+    table_port    = '0;
+    table_static  = 1'b0;
+    table_dynamic = 1'b0;
+    table_move    = 1'b0;
+    for (int w = 0; w < 6; w++) begin
+      table_port    = table_port | (table_bit_a[w] ? cmp_port_a[w] : 4'd0) | (table_bit_b[w] ? cmp_port_b[w] : 4'd0);
+      table_static  = table_static | (table_bit_a[w] & cmp_static_a[w]) | (table_bit_b[w] & cmp_static_b[w]);
+      table_dynamic = table_dynamic | (table_bit_a[w] & ~cmp_static_a[w]) | (table_bit_b[w] & ~cmp_static_b[w]);
+      table_move    = table_move | (table_bit_a[w] & moved_a[w]) | (table_bit_b[w] & moved_b[w]);
+    end
+  end
 
   // Merge the answer, the youngest pending entry of the key wins
   logic       found;
@@ -439,6 +536,10 @@ module fdb_select #(
   logic [2:0] found_way;
   logic [3:0] found_port;
   logic       found_static;
+  logic [5:0] found_bit_a;
+  logic [5:0] found_bit_b;
+  logic       found_dynamic;
+  logic       found_move;
 
   logic       carry_fix;
   logic       carry_present;
@@ -446,6 +547,7 @@ module fdb_select #(
   logic [2:0] carry_way;
   logic [3:0] carry_port;
   logic       carry_static;
+  logic [5:0] carry_bit;
 
   assign carry_fix     = fix_load_q & fix_carry_q;
   assign carry_present = carry_fix ? fix_present_q : carry_present_q;
@@ -453,12 +555,17 @@ module fdb_select #(
   assign carry_way     = carry_fix ? fix_way_q : carry_way_q;
   assign carry_port    = carry_fix ? fix_port_q : carry_port_q;
   assign carry_static  = carry_fix ? fix_static_q : carry_static_q;
+  assign carry_bit     = way_bit(carry_way);
 
   assign found        = sel_match_valid ? carry_present : table_found;
   assign found_side   = sel_match_valid ? carry_table : table_side;
   assign found_way    = sel_match_valid ? carry_way : table_way;
   assign found_port   = sel_match_valid ? carry_port : table_port;
   assign found_static = sel_match_valid ? carry_static : table_static;
+  assign found_dynamic = sel_match_valid ? (carry_present & ~carry_static) : table_dynamic;
+  assign found_move    = sel_match_valid ? (carry_present & ~carry_static & (carry_port != sel_src)) : table_move;
+  assign found_bit_a  = sel_match_valid ? (carry_table ? 6'd0 : carry_bit) : table_bit_a;
+  assign found_bit_b  = sel_match_valid ? (carry_table ? carry_bit : 6'd0) : table_bit_b;
 
   // Place a new entry in the emptier bucket
   logic [5:0] free_a;
@@ -467,6 +574,8 @@ module fdb_select #(
   logic [2:0] free_count_b;
   logic       place_full;
   logic       place_side;
+  logic [5:0] place_bit_a;
+  logic [5:0] place_bit_b;
   logic [2:0] place_way;
 
   assign free_a       = ~cmp_used_a & ~held_a;
@@ -475,7 +584,9 @@ module fdb_select #(
   assign free_count_b = count_ways(free_b);
   assign place_full   = (free_count_a == 3'd0) & (free_count_b == 3'd0);
   assign place_side   = free_count_b > free_count_a;
-  assign place_way    = place_side ? first_way(free_b) : first_way(free_a);
+  assign place_bit_a  = place_side ? 6'd0 : first_bit(free_a);
+  assign place_bit_b  = place_side ? first_bit(free_b) : 6'd0;
+  assign place_way    = way_index(place_bit_a | place_bit_b);
 
   // Decide
   logic        learn_enabled;
@@ -513,11 +624,6 @@ module fdb_select #(
   assign flush_b       = cmp_flush_b & ~held_b;
   assign raw_age       = host_data[59] & ~host_data[58] & parity_good(host_data);
 
-  // Select one way
-  function automatic logic [5:0] way_bit(input logic [2:0] way);
-    return 6'd1 << way;
-  endfunction
-
   always_comb begin
     res_valid           = 1'b0;
     res_index           = sel_index;
@@ -535,6 +641,7 @@ module fdb_select #(
     res_release         = 1'b0;
     res_from_entry      = 1'b0;
     res_match_index     = sel_match_index;
+    res_match_pick      = match_pick_pipe[4];
     res_host_next       = 1'b0;
     res_host_next_write = 1'b0;
     result_push         = 1'b0;
@@ -572,23 +679,23 @@ module fdb_select #(
           res_load       = 1'b1;
           res_from_entry = sel_match_valid;
           if (found) begin
-            if (!found_static && found_port != sel_src && learn_enabled) begin
+            if (found_move && learn_enabled) begin
               // Move in place
               res_write   = 1'b1;
               res_present = 1'b1;
               res_port    = sel_src;
               res_static  = 1'b0;
-              res_mask_a  = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b  = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a  = found_bit_a;
+              res_mask_b  = found_bit_b;
               move_pulse  = 1'b1;
             end else begin
               res_release = 1'b1;
             end
-            if (!found_static) begin
+            if (found_dynamic) begin
               age_a      = ~found_side;
               age_b      = found_side;
-              age_ways_a = way_bit(found_way);
-              age_ways_b = way_bit(found_way);
+              age_ways_a = found_bit_a | found_bit_b;
+              age_ways_b = found_bit_a | found_bit_b;
               age_value   = 2'b01;
             end
           end else if (learn_enabled && !place_full) begin
@@ -599,13 +706,13 @@ module fdb_select #(
             res_way     = place_way;
             res_port    = sel_src;
             res_static  = 1'b0;
-            res_mask_a  = place_side ? 6'd0 : way_bit(place_way);
-            res_mask_b  = place_side ? way_bit(place_way) : 6'd0;
+            res_mask_a  = place_bit_a;
+            res_mask_b  = place_bit_b;
             learn_pulse = 1'b1;
             age_a       = ~place_side;
             age_b       = place_side;
-            age_ways_a  = way_bit(place_way);
-            age_ways_b  = way_bit(place_way);
+            age_ways_a  = place_bit_a | place_bit_b;
+            age_ways_b  = place_bit_a | place_bit_b;
             age_value   = 2'b01;
           end else begin
             res_release = 1'b1;
@@ -635,8 +742,8 @@ module fdb_select #(
             res_static    = host_static;
             if (found) begin
               res_write           = 1'b1;
-              res_mask_a          = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b          = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a          = found_bit_a;
+              res_mask_b          = found_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = found_side;
@@ -646,8 +753,8 @@ module fdb_select #(
               res_write           = 1'b1;
               res_table           = place_side;
               res_way             = place_way;
-              res_mask_a          = place_side ? 6'd0 : way_bit(place_way);
-              res_mask_b          = place_side ? way_bit(place_way) : 6'd0;
+              res_mask_a          = place_bit_a;
+              res_mask_b          = place_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = place_side;
@@ -671,8 +778,8 @@ module fdb_select #(
             if (found) begin
               res_write           = 1'b1;
               res_zero            = 1'b1;
-              res_mask_a          = found_side ? 6'd0 : way_bit(found_way);
-              res_mask_b          = found_side ? way_bit(found_way) : 6'd0;
+              res_mask_a          = found_bit_a;
+              res_mask_b          = found_bit_b;
               res_host_next       = 1'b1;
               res_host_next_write = 1'b1;
               result_side         = found_side;
@@ -835,10 +942,8 @@ module fdb_select #(
 
   // Give the sweep the target's ways in the swept bucket. A raw write and a held
   // target belong to different host operations, so at most one is live.
-  assign target_hit_a = ((host_raw_swept & ~host_table) ? host_way_bit : 6'd0)
-                      | ((target_q & target_swept_a_q) ? target_mask_a_q : 6'd0);
-  assign target_hit_b = ((host_raw_swept & host_table) ? host_way_bit : 6'd0)
-                      | ((target_q & target_swept_b_q) ? target_mask_b_q : 6'd0);
+  assign target_hit_a = host_target_a | ((target_q & target_swept_a_q) ? target_mask_a_q : 6'd0);
+  assign target_hit_b = host_target_b | ((target_q & target_swept_b_q) ? target_mask_b_q : 6'd0);
 
   // Hold the host result until the next command
   always_ff @(posedge clk) begin
