@@ -39,86 +39,113 @@ proc summary {file} {
 set ::env(EXTRACT_DB) $::env(BUILD)/route/$::env(DESIGN)_route.odb
 set ::env(EXTRACT_SPEF) $reports/before.spef
 exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $reports/extract_before.log 2>@1
-# Nets that the repair adds or changes are estimated from placement, the rest keep their extracted parasitics.
-# Without an estimate the repair took new nets as bare pins (EST-0027), and fanout buffers that it added in
-# build f5 drove up to 1.86 ns slews once routed (fanout17172, wire17164).
-estimate_parasitics -placement
 read_corner_spef $reports/before.spef
 summary $reports/summary_before.rpt
 
-# Repair
-# Fill is taken out so that new cells find room; the router's global state is kept for incremental routing.
-remove_fillers
-global_route -start_incremental
-set before [snapshot]
-# Slew and capacitance first: routed wires between the middle band and the channels run longer than
-# placement estimated, around the ways, and some weak drivers now see 0.24 pF and 3.6 ns slews. The margin
-# takes slews to 1.0 ns, below the 1.2 ns limit, so that a later round at revision B's 0.8 ns has few pins left.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-# With the routed parasitics the repair can size gates and swap pins but cannot rebuffer (RSZ-0075), and
-# removing buffers here breaks the incremental global route (GRT-0703).
-repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3
-# Hold at both corners, shift paths included
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
-set_case_analysis 0 [get_ports scan_en]
+# One round of repair on the routed layout
+# The repairs run inside an incremental global route. Unchanged cells are locked around the legalizer, so that
+# it moves no clock buffer or register whose nets would have to be routed again: moving them left 111 clock
+# nets open. The nets of every added, resized or moved cell are then routed again, with every net with a rule.
+proc routed_round {name repairs} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set before [snapshot]
+  uplevel #0 $repairs
 
-# Legalize the new and changed cells only
-# Unchanged cells are locked, so that the legalizer moves no clock buffer or register whose nets would have
-# to be routed again: moving them left 111 clock nets open. The capture registers were released above, so a
-# resized one can move.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # Legalize the new and changed cells only
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-global_connect
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-check_placement -verbose
+  check_placement -verbose
 
-# Route again the nets of every added, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  # Destroy the wires of the touched nets
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [cell_state $inst]} {
+      incr changed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
+  set removed 0
+  foreach inst_name [dict keys $before] {
+    if {[$block findInst $inst_name] eq "NULL"} {
+      incr removed
+    }
+  }
+  dict for {net_name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW $name round on the routed layout: $changed cells added, resized or moved, $removed removed,\
+    [dict size $touched] nets routed again"
+  puts "FLOW nets with a non-default rule routed again: [destroy_rule_wires]"
+
+  # Route the changes
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_$name.rpt
+  detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+
+# Extract the layout in a session of its own and read it at each corner
+proc extract_apart {name} {
+  set db $::env(STAGE_DIR)/$name.odb
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/$name.spef
+  write_db $db
+  exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract_$name.log 2>@1
+  file delete $db
+  read_corner_spef $::env(STAGE_DIR)/$name.spef
+}
+
+# Repair slew, setup and hold
+# Fill is taken out so that new cells find room. Routed wires between the middle band and the channels run longer
+# than placement estimated, around the ways, and some weak drivers see 0.24 pF and 3.6 ns slews. The slew margin
+# takes slews to 1.0 ns, below the 1.2 ns limit, so that a later round at revision B's 0.8 ns has few pins left.
+# With the routed parasitics the repair can size gates and swap pins but cannot rebuffer on a path (RSZ-0075),
+# and removing buffers here breaks the incremental global route (GRT-0703).
+remove_fillers
+routed_round repair {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Repair slew again on the extracted repair
+# Nets that the repair adds have no parasitics until they are extracted (EST-0027), so the buffers it adds are
+# sized for bare pins. In build f5 some then drove up to 1.86 ns once routed (fanout17172, wire17164).
+extract_apart repaired
+tee -variable slew_log {report_check_types -max_slew -max_capacitance -violators}
+set slew_misses [regexp -all {VIOLATED} $slew_log]
+puts "FLOW slew and capacitance misses after the repair: $slew_misses"
+if {$slew_misses > 0} {
+  routed_round slew {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-    incr changed
-  }
-}
-puts "FLOW repair on the routed layout: $changed cells added, resized or moved, $removed removed, [dict size $touched] nets routed again"
-puts "FLOW nets with a non-default rule routed again: [destroy_rule_wires]"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas on the routed wires
 # Each round puts diodes where check_antennas finds a violation and routes their nets again.
