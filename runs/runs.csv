@@ -35,3 +35,8 @@ route-f5,route,-1.00,-12.68,0.00,0,0,,,,route_f5_f6.rst,commit 79e7344 flow on t
 cts-f6,cts,-1.25,-63.80,0.00,,,,,,route_f5_f6.rst,commit 06f6815: age macros one halo clear of the ways; the route stage then stopped twice with GRT-0267 in the repair at global route
 fix-f5,fix,-0.99,-14.54,0.00,,0,,52.44,50413,signoff_f5.rst,fix stage of commit 79e7344 on route-f5: -0.99 ns before (separate extraction); 512 cells changed; 1205 nets and the 520 trunk-rule nets routed again; 2 antenna rounds; 0 open nets in its own extraction
 signoff-f5,signoff,-1.228,-37.23,0.019,,,866710,52.44,,signoff_f5.rst,whole signoff --record on build f5 (frozen RTL; commit 79e7344): SIGNOFF FAIL; 0 opens; DRC NW.b1 67 only; 40 slew pins; IR 0.065%
+place-f7,place,-1.65,-73.95,-0.49,,,,50.4,,route_f7.rst,flow of commit 4acaaa5 on the frozen RTL: corner capacitance scale 1.12/0.88 and kit via resistance in the estimates; age macros 1.8 um (NW.b1) clear of the ways; floorplan check and its damaged copies pass
+cts-f7,cts,-0.69,-7.78,0.00,,,,,,route_f7.rst,55 leaf buffers for registers over 300 um from their clock driver; 223 delay line cells removed; with the scaled RC (cts-f5 read -0.57 ns with nominal RC)
+route-f7,route,-1.09,-16.05,-0.08,0,,,,,route_f7.rst,commit 4acaaa5 flow: a full global route after each repair at global route; figures at global route after repair (-2.53 ns before); no GRT-0267 with the age macro clearance; detailed route stopped in its last iterations (32 markers left) to give the cores to the closing run
+place-f8,place,0.00,0.00,-0.50,,,,,,route_f7.rst,RTL of merge 3cf0fc4 (SEL-stage depth cuts) with the commit 35437d9 flow; 3 threads; worst clk_core slack +0.05 ns (f7 -1.65 ns on the frozen RTL)
+cts-f8,cts,0.01,0.00,-0.01,,,,,,route_f7.rst,56 far-register leaf buffers; no delay line left to remove; route stage stopped at its start to give the cores to the closing run
