@@ -890,8 +890,9 @@ and 7, and the last three to the rules under `Resets`_.
 RTL freeze
 ==========
 
-The RTL is frozen at commit d646b4e. The layout, the sign-off run and every later commit use the files under
-``rtl/`` as they are there. The changes that the first full pass called for, each with the report behind it:
+The RTL is frozen at commit 3cf0fc4, after a first freeze at commit d646b4e. The layout, the sign-off runs and
+every later commit use the files under ``rtl/`` as they are there. The changes that the full passes called for,
+each with the report behind it:
 
 .. list-table::
    :header-rows: 1
@@ -914,6 +915,14 @@ The RTL is frozen at commit d646b4e. The layout, the sign-off run and every late
      - One age code register serves both tables
      - Both copies always held the same code. Synthesis merged them, and sign-off's comparison of the layout
        with the RTL (``rtl``) found no partner for the copy and left 6 registers that it feeds unproved
+   * - 3cf0fc4
+     - The SEL resolution, the pending queue's entry updates, host wait vector and free-entry picks, and the
+       next lookup key formed a cycle earlier from registers; one-hot selects in place of index muxes; keyed host
+       commands offered one cycle later
+     - Setup at the slow corner, -1.228 ns over 154 endpoints in run signoff-f5, the worst from ``host_table``
+       through the raw-write target compare and the SEL answer to ``u_pending.rq_release`` (about 48 levels).
+       Before layout the SEL families became 30 to 36% shorter (``make prelayout``). After placement and after the
+       tree no endpoint fails (builds f8, ``runs/route_f7.rst``), against -1.65 and -0.69 ns on the first freeze
 
 At the freeze the bench passes all 12 runs, covers 99.6% of lines and 99.0% of branches, and catches 27 of 30
 mutants over all modules and 17 of 20 in control logic (``signoff run signoff/fdb.toml --only
