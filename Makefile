@@ -7,6 +7,7 @@ FLOW_DIR  := flow
 FUNC_SDC  := constraints/fdb_func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF   := signoff run signoff/fdb.toml
+SIGNOFF_REVB := signoff run signoff/fdb_revb.toml
 # Extra flags for the whole run of make signoff, such as --record
 SIGNOFF_FLAGS ?=
 
@@ -213,26 +214,34 @@ own-checks: finish
 	  else echo "OWN $$check FAIL"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
 
-# Every stage to GDS, sign-off in both modes and the project's own checks
+# Every stage to GDS for both revisions, sign-off of each in both modes and the project's own checks
+# Revision B is the ECO of revision A's final database, so it runs after revision A's sign-off.
 signoff: finish
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	$(SIGNOFF_REVB) -D build=$(BUILD) -D eco_build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC
-VIEWS := $(BUILD)/views
-views: finish
-	@mkdir -p $(VIEWS)
-	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(FINAL)_slow.spef $(FINAL)_fast.spef $(VIEWS)/
+# One folder for each revision, revision B's with its own constraints
+define write_views
+	@mkdir -p $(2)
+	cp $(1).gds $(1).v $(1).spef $(1)_slow.spef $(1)_fast.spef $(2)/
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner FINAL=$(FINAL) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  CORNER=$$corner FINAL=$(1) VIEWS=$(2) SDC_PREFIX=$(3) $(OPENROAD) scripts/write_views.tcl \
+	    > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do \
-	  CORNER=typ MODE=$$mode SDC_ONLY=1 FINAL=$(FINAL) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
-	    > $(VIEWS)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
+	  CORNER=typ MODE=$$mode SDC_ONLY=1 FINAL=$(1) VIEWS=$(2) SDC_PREFIX=$(3) $(OPENROAD) scripts/write_views.tcl \
+	    > $(2)/views_$$mode.log 2>&1 || { tail -20 $(2)/views_$$mode.log; exit 1; }; \
 	done
-	@ls -l $(VIEWS)
+	@ls -l $(2)
+endef
+VIEWS := $(BUILD)/views
+views: finish eco
+	$(call write_views,$(FINAL),$(VIEWS),constraints/fdb_)
+	$(call write_views,$(ECO_FINAL),$(ECO_BUILD)/views,constraints/fdb_revb_)
 
 # Revision B ECO on revision A's final database
 # The stage reads $(BUILD)/finish without building it, so that it can start from a finished build of another

@@ -24,7 +24,7 @@ read_db $final.odb
 read_spef [expr {$corner eq "typ" ? "$final.spef" : "${final}_$corner.spef"}]
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-read_sdc constraints/fdb_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/fdb_"}]$mode.sdc
 
 # Constraints of one mode alone, with the port delays that the tree gives
 if {[info exists ::env(SDC_ONLY)]} {
