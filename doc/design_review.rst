@@ -273,3 +273,106 @@ cases of DR-4, R2-1 and R2-4 when those rules are removed, and the rows above li
      - Medium
      - The response registers have no reset
      - Bench ``handshake``, case model-response-no-reset. Murphi ``ring``
+
+Review of the SEL-stage depth cuts
+==================================
+
+The merge of the SEL-stage depth cuts (commit 3cf0fc4) changes the timing of the hazard check and the host offer,
+but none of the rules above. It was reviewed against the *FDB block specification*, the *FDB interface* and the RTL
+of commit d646b4e. Cases S-1 to S-5 were worked cycle by cycle through the new RTL and then simulated, and S-6 and
+S-7 were read only. In these rows h is the HSH cycle of the host operation and F the cycle in which an expiry entry
+is allocated. The bench runs are those of ``make bench`` (sign-off groups lock, design and bench) on commit 35437d9,
+whose RTL is that of commit 3cf0fc4, and all 16 items passed. The directed runs used a copy of the bench with a
+trace of the HSH, ADR, SEL and issue events of the keys under test. That copy is not part of the bench. No case
+failed, so no row has a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A raw WRITE of a way and the learn of a new station in the same bucket, with the learn's L1 at every slot that a
+       frame can take (h-4 to h-1 and h+2 to h+8, since h and h+1 belong to the host and the frame's L0). With the learn
+       at h-1 the raw write's key compare in h-1 is made against the entry that HSH is filling (``next_same``), the
+       registered hit gives ``match_valid`` 1 and ``wait_q`` 00002 in h+1, and the raw write issues only after the
+       learn. With the learn at h+2 or later, SEL of the learn has ``held_a`` 01 for the written way, so a learn of
+       another key goes to table B and a learn of the written key carries the raw write's answer and writes nothing. The
+       raw write issues first (h+7, learn h+9 at h+2). Every case leaves the station stored once or, when the older
+       learn's way is overwritten by the raw write of another key, not at all, which is the sequential order. It holds
+     - None
+     - None needed
+     - Bench ``host``, cases raw-write-new-station and model-raw-write-waits-resolution (frames at the full rate, so the
+       learn is only at h-1 modulo 3). The single-frame slots were run only as a directed simulation
+   * - S-2
+     - A flush step for bucket 0 behind a queued learn and a queued move whose bucket A or B is 0. The step is allocated
+       at h with no wait vector yet, and in h+1 its ``wait_q`` is loaded with entries 7 and 11, masked by the entries
+       still live then. The learn and the move issue at h+23 and h+26, and the step's read issues at h+29, after both
+       writes have reached the macros. Its SEL at h+34 clears way 0 of table A, which holds the station moved to the
+       flushed port. It holds
+     - None
+     - None needed
+     - Bench ``host``, cases review-4 and model-flush-against-unresolved-source, with the trace over four leads of
+       one-port flushes and two of flush-all
+   * - S-3
+     - A raw write of static K2 to the way of K1 (age 11) while the sweep forms the expiry of that way. With h < F (1 to
+       3 cycles earlier) the sweep's own mask already leaves the way out, because ``host_target_a`` is set one cycle
+       after the take, and no expiry is formed. With h = F the expiry is allocated with an empty mask (``late_hit`` 01).
+       With h = F+1 to F+8 the expiry keeps the way, lies in the raw write's bucket-match vector and issues first (at
+       h+3 or earlier, the raw write at h+9), so K2 survives. ``expiry_a`` and ``expiry_b`` in SEL are formed from the
+       same registers as the sweep's ``expiry_mask`` and equal it. An insert of K1 at h = F-4 sees the expiry in SEL at
+       F, places K1 in another way and writes at h+9, before the expiry at h+12. It holds
+     - None
+     - None needed
+     - Bench ``aging``, cases review-1, model-expiry-against-host-write and model-insert-over-live-expiry (write offsets
+       from the expiring read -8 to 1 on the data word, h-F from -3 to 8 in the trace)
+   * - S-4
+     - A frame lookup whose key matches an entry allocated in the cycle before. A frame's L0 can follow only a host
+       entry (an L1 and the next L0 are at least two cycles apart), so an INSERT of X at h is followed by full-rate
+       frames to X with their L0 at h+1. In h the next-key register holds X, and the compare against the entry being
+       filled gives a registered hit, so ADR in h+2 shows ``match_valid`` 1 for entry 0. SEL in h+5 takes the insert's
+       resolution, applied in the same cycle, and returns port 7. The L0 after the insert's write (h+10) matches nothing
+       and hits in the table. A raw write behind a learn allocated at h-1 is the same compare (S-1). It holds
+     - None
+     - None needed
+     - Bench ``host``, cases carried-host-answer and model-host-delete-ahead-of-learn. The insert against full-rate
+       lookups of its key was run only as a directed simulation
+   * - S-5
+     - Keyed host commands against a station's moves with 6 free entries and 3 reserved in 19. A DELETE, LOOKUP or WRITE
+       is offered two cycles after the copy, its reservation is granted from the entries kept back, and it is taken 1 to
+       3 cycles after the offer. A READ and the first flush step are offered one cycle after the copy. The 24 deletes
+       and 8 raw writes gave the expected responses and words. It holds
+     - None
+     - None needed
+     - Bench ``queue``, case crowded-queue, and the same case in the directed run with the take of every host operation
+       traced
+   * - S-6
+     - The invariants that the change relies on, read against the RTL. A mirroring entry is never pending, because the
+       release that sets ``mirror_q`` clears ``pend_q`` and only an allocation clears ``mirror_q``. An entry leaves
+       ``retiring_q`` only at count 3, and an allocation lands in a busy entry only with every entry busy, which the
+       reservations exclude, so the freed count formed two cycles ahead equals the old one. A period written by a
+       settings command reaches ``last_q`` one cycle later, which moves one sweep step by one cycle. An entry in
+       ``other_q`` that is freed leaves ``other_q`` before it can be allocated again, so ``place_a_q`` and ``place_b_q``
+       compare the right buckets at the raw write's SEL. The registered ``host_target_a`` and ``host_target_b`` load on
+       the same edges as the old ``host_raw_swept``, ``host_table`` and ``host_way_bit``. They hold
+     - None
+     - None needed
+     - Reading only, and the bench runs above
+   * - S-7
+     - The Murphi model ``pipeline.m`` picks the youngest match and sets a host entry's waits at HSH, and starts a host
+       operation in the first W slot after its reservation. The RTL now picks the match and loads the wait vector in h+1
+       and offers keyed commands a cycle later. Only entries allocated at HSH change their order in h+1 and they hold no
+       hit, so the pick is the same, and the later offer is a delay that the model's free command timing already covers.
+       The model therefore needs no change for this merge. Three differences are older than it. The RTL issues W-slot
+       writes at most every other cycle, because it chooses a cycle ahead and makes no choice in a cycle that issues
+       (writes 2 cycles apart in idle trials), while the model can issue in back-to-back W slots. The model holds a
+       flush step before its HSH until no entry of bucket i is reserved or holds an unissued write, while the RTL
+       allocates the step and delays its read. The RTL makes a raw write wait for every pending entry of its bucket,
+       which is stricter than the model's rule
+     - None
+     - None needed for correctness. Adding the W-slot spacing would make the model state the RTL's stalls
+     - Reading of ``pipeline.m`` against the RTL. The Murphi runs were not repeated
