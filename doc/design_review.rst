@@ -283,8 +283,9 @@ of commit d646b4e. Cases S-1 to S-5 were worked cycle by cycle through the new R
 S-7 were read only. In these rows h is the HSH cycle of the host operation and F the cycle in which an expiry entry
 is allocated. The bench runs are those of ``make bench`` (sign-off groups lock, design and bench) on commit 35437d9,
 whose RTL is that of commit 3cf0fc4, and all 16 items passed. The directed runs used a copy of the bench with a
-trace of the HSH, ADR, SEL and issue events of the keys under test. That copy is not part of the bench. No case
-failed, so no row has a fix.
+trace of the HSH, ADR, SEL and issue events of the keys under test. That copy is not part of the bench. No case of
+the change failed. The bench runs with other seeds found one failure, S-8, which is older than the change and lies
+in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +377,19 @@ failed, so no row has a fix.
      - None
      - None needed for correctness. Adding the W-slot spacing would make the model state the RTL's stalls
      - Reading of ``pipeline.m`` against the RTL. The Murphi runs were not repeated
+   * - S-8
+     - The bench run ``hazards`` with seed 3 fails in case deep-queue-reset, with the RTL of commit d646b4e and with
+       that of commit 3cf0fc4 alike (frames accepted in cycles 94,363 and 94,406 miss station X, expected on port 4). A
+       core reset falls in the second trial while a FLUSH of port 4 runs. The ring's request is still high, so after the
+       init walk the core runs the FLUSH again on the cleared table, as Resets in the *FDB block specification*
+       requires. A frame from X on port 4 that was still presented across the reset is accepted just after the init walk
+       and learned into way 0 of bucket 452 of table A (SEL in cycle 86,131). The repeated flush reaches bucket 452 in
+       cycle 93,361 and clears X. The frame was accepted while the command ran, so either order is allowed, and the
+       design is correct. The bench does not model the repeated flush (its model is off for that command) and still
+       expects X on port 4
+     - Low
+     - None in the RTL. The bench should let frames accepted after such a core reset miss the stations that the repeated
+       command may clear
+     - Bench ``hazards`` with ``+seed=3`` fails. Seeds 2, 5, 11 and 13 of ``hazards``, and seeds 2, 3, 5, 11 and 13 of
+       ``host``, ``queue``, ``aging``, ``handshake`` and ``resets``, pass, as do the listed runs. A trace of X's bucket
+       shows the learn and the clear
