@@ -1174,6 +1174,91 @@
     guard_end();
   endtask
 
+  // A raw write of a static entry of another key over a station's way, in the write slots of full-rate frames
+  // from the station to itself. Every frame before the write hits, the first frame after it misses and learns
+  // the station again, and every later frame hits. When no frame follows the write the station is gone.
+  task automatic carried_write_trial(int t, int offset);
+    key_t x;
+    key_t y;
+    word_t written;
+    response_t response;
+    host_request_t request;
+    allow_t allow;
+    longint target;
+    longint accepted;
+    int ids [$];
+    int misses;
+    int first_miss;
+    int b;
+    int w;
+    int learns;
+    int moves;
+
+    bg_stop();
+    x = model.key_for(6'd5, spare_bucket_host(), spare_bucket_host());
+    guard_key(x);
+    b = (t == 0) ? hash_a(x) : hash_b(x);
+    w = model.free_way(t, b);
+    if (w < 0) begin
+      fail($sformatf("bench limit: no free way in bucket %0d of table %0d for the carried write trial", b, t));
+      guard_end();
+      return;
+    end
+    // place the station by index, so that it lies in the table under test
+    h_write(t, b, w, make_entry(x, 4'd4, 1'b0), response);
+    y = model.key_for(6'd5, (t == 0) ? b : spare_bucket_host(), (t == 1) ? b : spare_bucket_host());
+    guard_key(y);
+    written = make_entry(y, 4'd8, 1'b1);
+    request = host_request(OP_WRITE);
+    request.table_id = t;
+    request.bucket = b;
+    request.way = w;
+    request.data = written;
+    target = cyc + 320;
+    request.target = target;
+    allow = allow_hit(4'd4);
+    allow.ok_miss = 1'b1;
+    for (int i = 0; i < 48; i++)
+      ids.push_back(send_frame_allow(4'd4, x[53:48], x[47:0], x[47:0], allow, target + offset - 72 + 3 * i));
+    host_run(request, response);
+    drain(4);
+
+    // the frames see the write in order: hits, one miss, hits
+    misses = 0;
+    first_miss = -1;
+    foreach (ids[i]) begin
+      if (!result_hit.exists(ids[i])) continue;
+      if (!result_hit[ids[i]]) begin
+        misses++;
+        if (first_miss < 0) first_miss = i;
+      end
+    end
+    resync_bucket(0, hash_a(x));
+    resync_bucket(1, hash_b(x));
+    if (model.mt[t][b][w] !== written)
+      fail($sformatf("raw write over a carried station, table %0d, offset %0d: way %0d/%0d/%0d holds %h, the raw write gave %h",
+                     t, offset, t, b, w, model.mt[t][b][w], written));
+    if (misses > 1)
+      fail($sformatf("raw write over a carried station, table %0d, offset %0d: %0d frames missed the station", t,
+                     offset, misses));
+    if (copies_of(x) != misses)
+      fail($sformatf("raw write over a carried station, table %0d, offset %0d: %0d frames missed, station stored %0d times",
+                     t, offset, misses, copies_of(x)));
+    if (first_miss >= 0) begin
+      wait_accepted(ids[first_miss], accepted);
+      if (accepted < response.apply_cycle)
+        fail($sformatf("raw write over a carried station, table %0d, offset %0d: frame accepted before the command missed",
+                       t, offset));
+    end
+    counters_take("raw write over a carried station", misses, misses, 0, 0, learns, moves);
+    $display("  raw write over a carried station, table %0d, offset %0d: %0d frame missed, %0d after the data word", t,
+             offset, misses, (first_miss >= 0) ? accepted - response.apply_cycle : 0);
+    void'(probe(x));
+    void'(probe(y));
+    drain(4);
+    guard_end();
+  endtask
+
   // Flush of one port and then of all ports, with way 5 of table A holding entries that must stay
   task automatic flush_way5_case();
     key_t kept_static;
@@ -1357,6 +1442,12 @@
       carried_trial(1, offset);
     end
 
+    step("case carried-raw-write: raw write of a station's way between its full-rate frames to itself, each table");
+    for (int offset = 0; offset < 3; offset++) begin
+      carried_write_trial(0, offset);
+      carried_write_trial(1, offset);
+    end
+
     step("case raw-write-new-station: frame from a new station around the raw write of its way, full rate");
     for (int offset = 4; offset <= 14; offset++) raw_station_trial(offset);
 
@@ -1445,6 +1536,87 @@
     fail("no spare bucket left");
     return 0;
   endfunction
+
+  // Raw writes of static entries into way 0 of buckets whose station in way 2 expires at the sweep read that the
+  // write meets. Only the written way is left out of the expiry, so each station is gone by its bound.
+  task automatic swept_other_way_case();
+    key_t station [$];
+    key_t written [$];
+    int buckets [$];
+    longint done [$];
+    longint visit [$];
+    longint target [$];
+    int order [$];
+    response_t response;
+    host_request_t request;
+    longint start;
+    longint visit1;
+    longint achieved;
+    int bucket;
+    int lead;
+    bit planned;
+
+    // place each station by index in way 2, its bucket read by the sweep well after the write
+    start = cyc;
+    bucket = bucket_at(start + 1200);
+    for (int i = 0; i < 10; i++) begin
+      lead = -20 + 2 * i;
+      planned = 0;
+      for (int tries = 0; tries < 80 && !planned; tries++) begin
+        bucket = (bucket + 1) % 512;
+        if (!bucket_free(bucket)) continue;
+        visit1 = visit_after(bucket, start + 1200 + 150 * i);
+        achieved = ring_data_cycle(visit1 + 2 * SWEEP + lead);
+        planned = achieved == visit1 + 2 * SWEEP + lead;
+      end
+      if (!planned) begin
+        fail($sformatf("bench plan: no bucket for swept-other-way trial %0d", i));
+        continue;
+      end
+      bucket_taken[bucket] = 1;
+      buckets.push_back(bucket);
+      visit.push_back(visit1 + 2 * SWEEP);
+      target.push_back(achieved);
+      station.push_back(model.key_for(6'd2, bucket, spare_bucket()));
+      written.push_back(model.key_for(6'd2, bucket, spare_bucket()));
+      bucket = (bucket + 36) % 512;
+    end
+    foreach (buckets[i]) begin
+      h_write(0, buckets[i], 2, make_entry(station[i], 4'd5, 1'b0), response);
+      done.push_back(response.done_cycle);
+      if (visit[i] - 2 * SWEEP - response.done_cycle < 400)
+        fail($sformatf("bench plan: swept-other-way trial %0d written %0d cycles before its first sweep read", i,
+                       visit[i] - 2 * SWEEP - response.done_cycle));
+      void'(send_frame_allow(4'd0, station[i][53:48], station[i][47:0], group_mac(), allow_miss(),
+                             response.done_cycle + 3 * SWEEP + 220));
+    end
+
+    // write way 0 at each offset from the expiring read, in time order
+    foreach (target[i]) order.push_back(i);
+    order.sort() with (target[item]);
+    foreach (order[k]) begin
+      request = host_request(OP_WRITE);
+      request.table_id = 0;
+      request.bucket = buckets[order[k]];
+      request.way = 0;
+      request.data = make_entry(written[order[k]], 4'd8, 1'b1);
+      request.target = target[order[k]];
+      if (cyc > target[order[k]] - 100) begin
+        fail($sformatf("bench timing: swept-other-way trial %0d missed its slot", order[k]));
+        continue;
+      end
+      host_run(request, response);
+      if (response.apply_cycle != target[order[k]])
+        fail($sformatf("bench timing: swept-other-way write in cycle %0d, planned %0d", response.apply_cycle,
+                       target[order[k]]));
+    end
+    wait_cycle(done[done.size() - 1] + 3 * SWEEP + 240);
+    drain(4);
+    foreach (written[i]) void'(probe(written[i]));
+    drain(4);
+    $display("  %0d stations gone by their bound, write offsets %0d to %0d from the expiring read", station.size(),
+             target[0] - visit[0], target[target.size() - 1] - visit[visit.size() - 1]);
+  endtask
 
   task automatic test_aging();
     key_t sentinel0;
@@ -1742,6 +1914,9 @@
       void'(probe(case_new[j]));
     end
     drain(4);
+
+    step("case swept-other-way: raw write into a bucket while the sweep expires another way of it");
+    swept_other_way_case();
 
     step("aging: turned off under traffic, entries then stay");
     for (int i = 0; i < 8; i++) begin
