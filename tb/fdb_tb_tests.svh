@@ -1204,7 +1204,7 @@
       guard_end();
       return;
     end
-    // place the station by index, so that it lies in the table under test
+    // place the station by index in the table under test
     h_write(t, b, w, make_entry(x, 4'd4, 1'b0), response);
     y = model.key_for(6'd5, (t == 0) ? b : spare_bucket_host(), (t == 1) ? b : spare_bucket_host());
     guard_key(y);
@@ -1223,7 +1223,7 @@
     host_run(request, response);
     drain(4);
 
-    // the frames see the write in order: hits, one miss, hits
+    // count the misses and find the station again
     misses = 0;
     first_miss = -1;
     foreach (ids[i]) begin
@@ -1556,7 +1556,7 @@
     int lead;
     bit planned;
 
-    // place each station by index in way 2, its bucket read by the sweep well after the write
+    // plan each bucket so that its first sweep read comes well after the station's write
     start = cyc;
     bucket = bucket_at(start + 1200);
     for (int i = 0; i < 10; i++) begin
@@ -1581,6 +1581,7 @@
       written.push_back(model.key_for(6'd2, bucket, spare_bucket()));
       bucket = (bucket + 36) % 512;
     end
+    // write each station into way 2 and expect it gone by its bound
     foreach (buckets[i]) begin
       h_write(0, buckets[i], 2, make_entry(station[i], 4'd5, 1'b0), response);
       done.push_back(response.done_cycle);
