@@ -15,6 +15,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)
+
+# Incremental global routes
+# With 2,511 nets and the 522 trunk-rule nets to route again, the incremental global route of build f5 was
+# still maze routing after 30 minutes at the default 50 congestion iterations (GRT-0273 on 22 trunk nets).
+# The ECO's global routes stop after fewer iterations and leave the rest of the overflow to detailed routing.
+set ::global_route_args [list -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion]
 set design $::env(DESIGN)
 puts "FLOW fixed standard cells released: [release_fixed_cells]"
 
@@ -199,7 +205,7 @@ proc route_changes {before before_pins round} {
   }
   puts "FLOW round $round: $placed cells added, resized or moved, [dict size $touched] nets routed again"
   puts "FLOW round $round: nets with a non-default rule routed again: [destroy_rule_wires]"
-  global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
+  global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_$round.rpt
   detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -259,7 +265,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
     repair_antennas -iterations 5 -ratio_margin 20
     global_route -start_incremental
     destroy_rule_wires
-    global_route -end_incremental -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
+    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
     detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
   }
   puts "FLOW round $round: antenna repair rounds: $antenna_round"
@@ -277,7 +283,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
       }
     }
     destroy_rule_wires
-    global_route -end_incremental -congestion_report_file $reports/congestion_${round}_open_$open_round.rpt
+    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_open_$open_round.rpt
     detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
     set open [open_nets $round.$open_round]
   }
