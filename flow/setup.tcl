@@ -166,7 +166,8 @@ proc release_fixed_cells {} {
 # net with the trunk's rule that it only disturbs can come back in pieces with no router marker: 113 in build
 # f4 (commit 77bfaa2 flow). A net whose wires were destroyed first is routed from scratch and came back whole
 # in every trial (runs/signoff_f4.rst). Every net with a rule is therefore routed from scratch in each
-# incremental route of this stage. Called between global_route -start_incremental and -end_incremental.
+# incremental route of the routed repair and the ECO. Called between global_route -start_incremental and
+# -end_incremental.
 proc destroy_rule_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {

@@ -35,3 +35,5 @@ route-f5,route,-1.00,-12.68,0.00,0,0,,,,route_f5_f6.rst,commit 79e7344 flow on t
 cts-f6,cts,-1.25,-63.80,0.00,,,,,,route_f5_f6.rst,commit 06f6815: age macros one halo clear of the ways; the route stage then stopped twice with GRT-0267 in the repair at global route
 fix-f5,fix,-0.99,-14.54,0.00,,0,,52.44,50413,signoff_f5.rst,fix stage of commit 79e7344 on route-f5: -0.99 ns before (separate extraction); 512 cells changed; 1205 nets and the 520 trunk-rule nets routed again; 2 antenna rounds; 0 open nets in its own extraction
 signoff-f5,signoff,-1.228,-37.23,0.019,,,866710,52.44,,signoff_f5.rst,whole signoff --record on build f5 (frozen RTL; commit 79e7344): SIGNOFF FAIL; 0 opens; DRC NW.b1 67 only; 40 slew pins; IR 0.065%
+eco-f5,eco,,,,,29,,,,eco_f5.rst,make eco of commit 333b32b on build f5 (one round): 1151 slew nets and 170 hold endpoints repaired with 660 + 107 buffers and 473 resized cells; 2511 nets and 522 trunk-rule nets routed again; detailed route stuck at 29 markers (iterations 11 to 16) and stopped after 83 min with no database; before it sign-off read hold -0.001 ns fast and 2730 slew pins at slow under revision B (signoff-revb-before)
+signoff-revb-before,signoff,-1.228,-37.23,-0.001,,,,,,eco_f5.rst,signoff run signoff/fdb_revb.toml --only timing on build f5 final database (revision A layout under revision B constraints): hold func fast -0.001 ns (1 endpoint); 2730 pins over 0.8 ns at slow and 17 at typ; 1 pin over 300 fF
