@@ -107,10 +107,12 @@ detailed routing on 4 threads, until it was stopped.
 Open
 ----
 
-- The round does not route clean. The 29 markers were not read (the router lists them only when it ends). The
-  trials suggest congestion: the stage's global route leaves the overflow that 10 iterations do not clear, the
-  unbounded one did not end in 30 minutes, and this round routes twice the nets of build f5's routed repair. Where the
-  new cells and the overflow lie was not read either.
+- The round does not route clean. The 29 markers were not read (the router lists them only when it ends). A
+  separate session that repeated the round up to its global route (same commit, ``-verbose`` added, stopped
+  there) read 814 overflowing gcell edges spread over Metal1 to Metal5, at most 2 tracks over on any edge, for
+  the 1,740 nets that the global router counts as changed; 856 of the 1,240 new and resized cells lie more than
+  120 um from any macro. Where the overflow lies was not mapped; which nets the 29 markers sit on is the next
+  thing to read, from a run that lets the router end.
 - With no database, hold after the ECO, slew after the ECO, setup after the ECO, cells moved, the antenna and
   open-net rounds, fill, the GDS, ``make own-checks-revb`` and sign-off's timing and layout groups on revision B
   were not run. signoff-revb-before above is sign-off's reading of revision A's layout only.
