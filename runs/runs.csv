@@ -40,3 +40,5 @@ cts-f7,cts,-0.69,-7.78,0.00,,,,,,route_f7.rst,55 leaf buffers for registers over
 route-f7,route,-1.09,-16.05,-0.08,0,,,,,route_f7.rst,commit 4acaaa5 flow: a full global route after each repair at global route; figures at global route after repair (-2.53 ns before); no GRT-0267 with the age macro clearance; detailed route stopped in its last iterations (32 markers left) to give the cores to the closing run
 place-f8,place,0.00,0.00,-0.50,,,,,,route_f7.rst,RTL of merge 3cf0fc4 (SEL-stage depth cuts) with the commit 35437d9 flow; 3 threads; worst clk_core slack +0.05 ns (f7 -1.65 ns on the frozen RTL)
 cts-f8,cts,0.01,0.00,-0.01,,,,,,route_f7.rst,56 far-register leaf buffers; no delay line left to remove; route stage stopped at its start to give the cores to the closing run
+eco-f5,eco,,,,,29,,,,eco_f5.rst,make eco of commit 333b32b on build f5 (one round): 1151 slew nets and 170 hold endpoints repaired with 660 + 107 buffers and 473 resized cells; 2511 nets and 522 trunk-rule nets routed again; detailed route stuck at 29 markers (iterations 11 to 16) and stopped after 83 min with no database; before it sign-off read hold -0.001 ns fast and 2730 slew pins at slow under revision B (signoff-revb-before)
+signoff-revb-before,signoff,-1.228,-37.23,-0.001,,,,,,eco_f5.rst,signoff run signoff/fdb_revb.toml --only timing on build f5 final database (revision A layout under revision B constraints): hold func fast -0.001 ns (1 endpoint); 2730 pins over 0.8 ns at slow and 17 at typ; 1 pin over 300 fF
