@@ -83,7 +83,6 @@ proc check_frozen {} {
 # Parasitics as sign-off extracts them
 # The extraction session sets the technology LEF's cut resistances, as sign-off does, and sign-off scales
 # the nominal capacitance by 1.12 at the slow corner and 0.88 at the fast one through the SPEF's C_UNIT.
-set ::env(EXTRACT_CUT_OHMS) "Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2"
 set cap_scale [dict create slow 1.12 fast 0.88]
 proc extract {database prefix} {
   global cap_scale
@@ -320,6 +319,9 @@ write_def $final.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS)] $final.v
 write_sdc -no_timestamp $final.sdc
 file copy -force $reports/round_$round.spef $final.spef
+foreach corner {slow fast} {
+  file copy -force $reports/round_${round}_$corner.spef ${final}_$corner.spef
+}
 set file [open $reports/figures.txt w]
 puts -nonewline $file $figures
 close $file
