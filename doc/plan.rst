@@ -924,6 +924,7 @@ each with the report behind it:
        Before layout the SEL families became 30 to 36% shorter (``make prelayout``). After placement and after the
        tree no endpoint fails (builds f8, ``runs/route_f7.rst``), against -1.65 and -0.69 ns on the first freeze
 
-At the freeze the bench passes all 12 runs, covers 99.6% of lines and 99.0% of branches, and catches 27 of 30
-mutants over all modules and 17 of 20 in control logic (``signoff run signoff/fdb.toml --only
-lock,design,bench,coverage,mutants`` on the files of commit d646b4e).
+At the freeze the bench passes all 12 runs, covers 99.65% of lines and 98.59% of branches, and catches 28 of 30
+mutants over all modules and 18 of 20 in control logic (``signoff run signoff/fdb.toml --only
+lock,design,bench,coverage,mutants`` in CI of commit 3329317). The survivors and their reasons are in
+``runs/mutants.rst``.
