@@ -205,7 +205,48 @@ proc route_changes {before before_pins round} {
   puts "FLOW round $round: $placed cells added, resized or moved, [dict size $touched] nets routed again"
   puts "FLOW round $round: nets with a non-default rule routed again: [destroy_rule_wires]"
   global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_$round.rpt
-  detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  route_in_detail $round
+}
+
+# Route in detail, then route the nets of any marker again
+# The ECO of build f5 stopped improving at 29 markers from the 11th iteration of 64 and ran 83 minutes without
+# writing them. Detailed routing ends after ECO_ROUTE_ITERATIONS here, and the nets that the markers name are
+# destroyed and routed again, with every net with a rule, for up to three rounds.
+proc route_in_detail {round} {
+  global block reports
+  set report $reports/route_drc_$round.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  for {set again 1} {$again <= 3} {incr again} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all -line {^violation type:} $text]
+    if {$markers == 0} {
+      break
+    }
+    set names [dict create]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source $sources {
+        regsub {^net:} $source {} source
+        if {[set net [$block findNet $source]] ne "NULL" && ![$net isSpecial]} {
+          dict set names $source $net
+        }
+      }
+    }
+    puts "FLOW round $round: $markers detailed route markers on [dict size $names] nets, routed again ($again)"
+    if {![dict size $names]} {
+      break
+    }
+    global_route -start_incremental
+    dict for {name net} $names {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    destroy_rule_wires
+    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_markers_$again.rpt
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
 }
 
 # Rounds
@@ -265,7 +306,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
     global_route -start_incremental
     destroy_rule_wires
     global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
-    detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    route_in_detail $round
   }
   puts "FLOW round $round: antenna repair rounds: $antenna_round"
 
@@ -283,7 +324,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
     }
     destroy_rule_wires
     global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_open_$open_round.rpt
-    detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    route_in_detail $round
     set open [open_nets $round.$open_round]
   }
   if {[llength $open]} {
