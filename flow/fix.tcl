@@ -134,17 +134,35 @@ routed_round repair {
 
 # Repair slew again on the extracted repair
 # Nets that the repair adds have no parasitics until they are extracted (EST-0027), so the buffers it adds are
-# sized for bare pins. In build f5 some then drove up to 1.86 ns once routed (fanout17172, wire17164).
-extract_apart repaired
-tee -variable slew_log {report_check_types -max_slew -max_capacitance -violators}
-set slew_misses [regexp -all {VIOLATED} $slew_log]
-puts "FLOW slew and capacitance misses after the repair: $slew_misses"
-if {$slew_misses > 0} {
-  routed_round slew {
+# sized for bare pins. In build f5 some then drove up to 1.86 ns once routed (fanout17172, wire17164), and in run
+# signoff-a1 one slew round left 18 pins over the limit. Rounds go on while misses remain, up to three.
+set slew_round 0
+while {$slew_round < 3} {
+  extract_apart repaired_$slew_round
+  tee -variable slew_log {report_check_types -max_slew -max_capacitance -violators}
+  set slew_misses [regexp -all {VIOLATED} $slew_log]
+  puts "FLOW slew and capacitance misses after round $slew_round: $slew_misses"
+  if {$slew_misses == 0} {
+    break
+  }
+  incr slew_round
+  routed_round slew_$slew_round {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
   }
+}
+
+# Size gates on the extracted layout
+# Routing the repair's nets again takes back some of its gain: run signoff-a1 read -0.279 ns where the repair had
+# ended at +0.004 ns in the flow's view. A last round only sizes gates and adds hold buffers; on that run's
+# database it took the flow's view from -0.39 to -0.03 ns (``runs/signoff_a1.rst``).
+extract_apart sizing
+routed_round sizing {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -max_buffer_percent 3
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Antennas on the routed wires
