@@ -249,7 +249,7 @@ views: finish eco
 ECO_BUILD       ?= $(BUILD)_revb
 REVB_FUNC_SDC   := constraints/fdb_revb_func.sdc
 REVB_SHIFT_SDC  := constraints/fdb_revb_shift.sdc
-ECO_ROUNDS      ?= 2
+ECO_ROUNDS      ?= 3
 ECO_SLEW_MARGIN ?= 5
 ECO_ROUTE_ITERATIONS ?= 24
 ECO_CONGESTION_ITERATIONS ?= 10
