@@ -42,5 +42,8 @@ Sign-off, run signoff-f5                                        -1.228
 The flow's extraction now equals sign-off's to the picosecond on this path. The flow's timer still reads 0.21 ns
 more than sign-off's on the worst path, with the same SPEF: the cell loads it computes are about 4% higher (the
 launching register's output load is 41.0 fF in the flow and 39.5 fF in sign-off, 21.1 fF of it wire in both).
-The cause of that difference was not found. It lies on the safe side, so the flow's repairs now keep a margin
-over sign-off rather than falling 0.24 ns short.
+The flow reads the kit's Liberty files and sign-off reads the platform's copies, which differ (1,715,979 against
+1,711,183 bytes at the slow corner, with the same input capacitance on the buffer above); which difference makes
+the gap was not traced. It lies on the safe side, so the flow's repairs now keep a margin over sign-off rather
+than falling 0.24 ns short. On run signoff-a1's final database the flow read -0.39 ns where sign-off read
+-0.279 ns.
