@@ -1,0 +1,54 @@
+Revision B ECO on run signoff-a1's database
+===========================================
+
+Revision A's final database of run signoff-a1 (``runs/signoff_a1.rst``), read in place. Revision B tightens the
+hold uncertainty from 40 to 60 ps and the max transition on data nets from 1.2 to 0.8 ns.
+
+Run eco-a1
+----------
+
+``make eco BUILD=/var/cache/fdb-close1/fdb ECO_BUILD=/var/cache/fdb-close1/fdb_revb FLOW_CPUS=8-14
+FLOW_THREADS=7`` from commit ccd0963 (two rounds at most, 5% slew margin, detailed routing ends after 24
+iterations and reroutes the nets of its markers).
+
+Revision A's layout under revision B's constraints, in the stage's own timing (sign-off's extraction and corner
+scale, the flow's Liberty):
+
+==========================================  ===============  ===============
+Revision A's layout, revision B's SDC       func             shift
+==========================================  ===============  ===============
+Setup, slow                                 -0.388 ns (4)    +6.234 ns
+Hold, slow / fast                           +0.155 / +0.012  +0.206 / +0.011
+Pins over 0.8 ns, slow / fast               1,091 / 2        1,091 / 2
+Pins over their load limits, slow           4                4
+==========================================  ===============  ===============
+
+Round 1: repair_design found 418 slew violations (5% margin) and 5 fanout violations, resized 131 cells and
+inserted 278 buffers in 364 nets; repair_timing -hold inserted 119 buffers. Registers, clock gates, macros,
+clock-net cells and pins were unchanged after legalization. 528 cells were added, resized or moved and 1,080 nets
+and the 497 trunk-rule nets were routed again, to 0 markers; one antenna round; no open net.
+
+After round 1, in the stage's own timing: setup func slow -0.358 ns (7 endpoints), hold slow / fast +0.122 /
++0.004 ns, 349 pins over 0.8 ns at slow and 27 at fast, 11 over their load limits. The stage's setup guard then
+stopped the rounds, because 7 endpoints failed where revision A's database had 4, although the worst slack had
+improved. The database was written; the GDS was not.
+
+Sign-off's timing groups on that database (``signoff run signoff/fdb_revb.toml -D build=... -D eco_build=...
+--only timing``, run signoff-revb-a1-timing):
+
+::
+
+    FAIL  electrical   7 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 330 pins over; worst _50556_/B 3.401 ns (at most 0.8)
+          fail capacitance/func/slow_1p08V_125C: 10 pins over; worst wire16521/X 526.5 fF (at most 300)
+          fail slew/func/typ_1p20V_25C: 98 pins over
+          fail slew/func/fast_1p32V_m40C: 27 pins over
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -0.25234 ns (at least 0),
+          hash_key[2]$_DFF_P_/Q to u_pending.key_same_q[15]$_DFF_P_/D; 1 of 13542 endpoints miss
+    figures: setup_slack_ns=-0.25234 hold_slack_ns=0.038189
+
+Hold is met at every corner with 60 ps. The worst slews and loads are on buffers that the round added
+(``wire16521``, ``load_slew16501``): the round's new nets have no parasitics until the next extraction (EST-0027),
+so the buffers were sized for bare pins, which is what the next round is for. The setup guard now holds the worst
+slack and revision A's passing endpoints instead of the failing count (commit 55c4d89), and the rounds go to three.
