@@ -42,3 +42,11 @@ place-f8,place,0.00,0.00,-0.50,,,,,,route_f7.rst,RTL of merge 3cf0fc4 (SEL-stage
 cts-f8,cts,0.01,0.00,-0.01,,,,,,route_f7.rst,56 far-register leaf buffers; no delay line left to remove; route stage stopped at its start to give the cores to the closing run
 eco-f5,eco,,,,,29,,,,eco_f5.rst,make eco of commit 333b32b on build f5 (one round): 1151 slew nets and 170 hold endpoints repaired with 660 + 107 buffers and 473 resized cells; 2511 nets and 522 trunk-rule nets routed again; detailed route stuck at 29 markers (iterations 11 to 16) and stopped after 83 min with no database; before it sign-off read hold -0.001 ns fast and 2730 slew pins at slow under revision B (signoff-revb-before)
 signoff-revb-before,signoff,-1.228,-37.23,-0.001,,,,,,eco_f5.rst,signoff run signoff/fdb_revb.toml --only timing on build f5 final database (revision A layout under revision B constraints): hold func fast -0.001 ns (1 endpoint); 2730 pins over 0.8 ns at slow and 17 at typ; 1 pin over 300 fF
+place-a1,place,0.00,0.00,-0.50,,,,,,signoff_a1.rst,closing run of revision A: clean clone of commit 35437d9 (RTL 3cf0fc4); worst clk_core slack +0.05 ns
+cts-a1,cts,0.01,0.00,-0.01,,,,,,signoff_a1.rst,56 far-register leaf buffers
+route-a1,route,0.00,0.00,-0.03,0,0,,,,signoff_a1.rst,-0.62 ns at global route before repair; four global routes without overflow; 0 markers; 3687 s
+fix-a1,fix,-0.39,-0.55,0.00,,0,,52.55,49267,signoff_a1.rst,-0.68 ns extracted before repair and +0.004 ns after it; 295 cells in the repair round and 7 in one slew round; 2 antenna rounds; no open net
+signoff-a1,signoff,-0.279,-0.288,0.054,,0,872740,52.55,49267,signoff_a1.rst,whole make signoff --record (revision A): SIGNOFF FAIL; setup 2 endpoints; 18 slew pins; DRC 0 (NW.b1 gone); clocks and capacitance met; IR 0.056%
+sizing-a1,fix,-0.03,,0.00,,0,,,,signoff_a1.rst,trial after the run on its final database: one sizing-only routed round (69 cells; 196 nets) in the flow's view; not signed off
+eco-a1,eco,-0.358,,0.004,,0,,,,eco_a1.rst,revision B ECO round 1 on signoff-a1's database: 278 slew and 119 hold buffers; 349 pins over 0.8 ns left; stopped by the setup guard (7 failing against 4)
+signoff-revb-a1-timing,signoff,-0.252,,0.038,,,,,,eco_a1.rst,signoff run signoff/fdb_revb.toml --only timing on eco-a1: slew 330 pins over 0.8 ns; 10 load pins; hold met with 60 ps

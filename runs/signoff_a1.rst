@@ -39,8 +39,17 @@ SIGNOFF FAIL. The checks that failed, with the lines of the report:
     FAIL  clocks       16 of 17 items passed
           fail pending/slew/*: nothing fails under the pending row fdb:clocks:slew/*: remove the row
 
-The electrical and clocks checks also failed on the rows of run signoff-f5 that this run made stale
-(capacitance, clock pin slew); those rows are removed. DRC: see below.
+The electrical, clocks and drc checks also failed on the rows of run signoff-f5 that this run made stale
+(capacitance, clock pin slew, NW.b1); those rows are removed. The kit's deck on the GDS found no marker:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2953 s
+          fail pending/rule/NW.b1: nothing fails under the pending row fdb:drc:rule/NW.b1: remove the row
+    figures: ... drc_violations 0, router_violations 0, die_area_um2=5.5298e+06, die_aspect_ratio=1.5923
+
+With table B's age macro 5.22 um above way 2 of strip B, the 67 NW.b1 markers of runs signoff-f4 and
+signoff-f5 are gone.
 
 Worst path (``timing/func/slow_1p08V_125C/setup.rpt``), the data part:
 
@@ -74,9 +83,11 @@ The slew round found 14 violations in its own view, inserted 1 buffer and resize
 again; the outputs of ``u_table_a.rdata[242]`` and ``rdata[245]`` still drive 1.62 and 1.36 ns. The new nets of
 a round have no parasitics until the next extraction, so one round does not see what it leaves.
 
-Passing, with figures: placement, grid, antenna (0 nets), routing (no open net, no marker), parasitics, lvs
-(11 of 11), ir, power, corners, equiv, rtl, gatesim (24 of 24), bench (16 of 16), coverage, mutants, crossings,
-constrained, exceptions, sdc, size, structure, macros.
+Passing, with figures: placement (utilization 52.55%), grid, antenna (0 nets), routing (no open net, no marker,
+4.89 m of wire), parasitics, lvs (11 of 11), ir (0.056% static drop, 0.668 mV), power (86.3 mW at typical, 23.9 mW
+in the macros), corners, equiv, rtl, gatesim (24 of 24), bench (16 of 16), coverage, mutants, crossings,
+constrained, exceptions, sdc, size, structure, macros, goals (die 5,529,800 um2, aspect 1.592). The record check
+wrote 17 figures to ``runs/signoff.csv``.
 
 Own checks (``make own-checks`` in the same run), all passing: clock insertion 2.232 ns and skew 0.423 / 0.331 /
 0.277 ns at slow / typ / fast, worst clock pin slew 118 ps slow and 83 ps typ (``hsh_key[40]``); hold buffers
@@ -93,6 +104,7 @@ Failing setup endpoints             154                      2
 Hold WNS, func slow / typ / fast    +0.242 / +0.106 / +0.019 +0.196 / +0.112 / +0.054
 Pins over 1.2 ns slew, slow         40 (worst 2.0 ns)        18 (worst 1.772 ns)
 Pins over their capacitance limit   1                        0
+DRC markers (kit deck)              67 (NW.b1)               0
 Clock pin slew, typical             152.25 ps (1 pin over)   83 ps
 Clock skew, slow                    0.375 ns                 0.423 ns
 ==================================  =======================  =======================
