@@ -29,13 +29,17 @@ final database (run eco-a1); its figures are below where the run gave them. Rele
 | Bench runs passing | all | 16 of 16 items | same RTL | signoff-a1 `bench` |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 | same RTL | CI of commit 3329317 (`runs/mutants.rst`) |
 | Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | CI of commit 3329317 |
-| Setup WNS, `func` slow / typ / fast | 0 ns | -0.279 (2 endpoints, TNS -0.288) / +2.079 / +2.964 ns | see `runs/eco_a1.rst` | signoff-a1 `slack` |
+| Setup WNS, `func` slow / typ / fast | 0 ns | -0.279 (2 endpoints, TNS -0.288) / +2.079 / +2.964 ns | -0.252 ns slow (1 endpoint) | signoff-a1 `slack`; B: signoff-revb-a1-timing |
 | Setup WNS, `shift` slow / typ / fast | 0 ns | +6.260 / +6.975 / +7.371 ns | | signoff-a1 `slack` |
-| Hold WNS, `func` slow / typ / fast | 0 ns (40 ps A, 60 ps B) | +0.196 / +0.112 / +0.054 ns | | signoff-a1 `slack` |
+| Hold WNS, `func` slow / typ / fast | 0 ns (40 ps A, 60 ps B) | +0.196 / +0.112 / +0.054 ns | worst +0.038 ns | signoff-a1 `slack`; B: signoff-revb-a1-timing |
 | Hold WNS, `shift` slow / typ / fast | 0 ns | +0.272 / +0.139 / +0.062 ns | | signoff-a1 `slack` |
-| Slew on data nets, slow corner | 1.2 ns A, 0.8 ns B | 18 pins over, worst 1.772 ns | | signoff-a1 `electrical` |
-| Capacitance | Liberty's | 0 pins over | | signoff-a1 `electrical` |
-| Clock pin slew, typical corner | 150 ps | met (worst 83 ps typ, 118 ps slow) | | signoff-a1 `clocks`; own `clock_tree` |
+| Slew on data nets, slow corner | 1.2 ns A, 0.8 ns B | 18 pins over, worst 1.772 ns | 330 pins over, worst 3.401 ns | signoff-a1 `electrical`; B: signoff-revb-a1-timing |
+| Capacitance, slow corner | 300 fF | 0 pins over | 10 pins over (526.5 fF) | signoff-a1 `electrical`; B: signoff-revb-a1-timing |
+| Clock pin slew, typical corner | 150 ps | met (worst 83 ps typ, 118 ps slow) | met | signoff-a1 `clocks`; own `clock_tree`; B: signoff-revb-a1-timing |
+| DRC, the kit's deck on the GDS | 0 | 0 markers | GDS not written yet | signoff-a1 `drc` |
+| LVS, routing opens, antenna | 0 | clean; no open net; 0 nets | | signoff-a1 `lvs`, `routing`, `antenna` |
+| Static IR drop | 3% | 0.056% (0.67 mV) | | signoff-a1 `ir` |
+| Power at the typical corner | | 86.3 mW (23.9 mW in the macros) | | signoff-a1 `power` |
 | Clock insertion, `clk_core`, slow | 3.0 ns | 2.232 ns | | own `clock_tree`, signoff-a1 |
 | Clock skew over every sink, slow / typ / fast | 0.6 ns | 0.423 / 0.331 / 0.277 ns | | own `clock_tree`, signoff-a1 |
 | Hold buffers' share of cell area | 10% | 1.17% | | own `hold_buffers`, signoff-a1 |
