@@ -742,6 +742,20 @@ buses and the SRAM input pins. The channel mouths stay under soft blockages and 
 The flow's estimates and extractions scale capacitance by 1.12 at the slow corner and 0.88 at the fast corner, and
 take the kit's via resistance, as sign-off does (``runs/correlation_f5.rst``).
 
+Revision B
+----------
+
+Revision B is the same block for the next stepping. It is made by the ECO stage (``flow/eco.tcl``, ``make eco``)
+on revision A's final database, under constraints of its own (``constraints/fdb_revb_func.sdc`` and
+``fdb_revb_shift.sdc``): revision A's files with the hold uncertainty raised to 60 ps and the max transition on
+data nets lowered to 0.8 ns. RTL, macros, pins, flops and the clock tree are frozen. The stage adds and sizes
+buffers only, in rounds on the routed database: extraction as sign-off does it, slew and load repair, hold
+repair at both corners with the scan enable free, legalization of the new and resized cells alone, routing of the
+nets whose pins changed, antenna repair, a search for open nets and fill. It stops with an error on any change to
+a frozen cell or pin, and on setup worse than revision A's. ``scripts/eco_moved.py`` holds the share of revision
+A's instances that moved to 3%, and ``signoff/fdb_revb.toml`` signs revision B off against the same locked limits,
+with revision A's final netlist as its synthesized netlist and a ``[frozen]`` table on revision A's database.
+
 Sizes
 =====
 
