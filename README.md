@@ -94,8 +94,9 @@ It runs `make ci`: the bench with coverage and mutants, the routed repair's open
 (`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
 placement with the flow's checks, the floorplan check and its bad-input test (the age macros' well clearance and
 revision B's SDC figures among them), the ECO's moved-cell check on the placed database and on a copy with 4% of
-its cells moved, and `signoff run --early` on the placed database. A clean checkout of commit 3329317 ran as CI
-runs it (CI=true, empty HOME): "9 passed, 0 failed", its steps taking 658 s.
+its cells moved, and `signoff run --early` on the placed database. A clean checkout of commit 52ae309 ran as CI
+runs it (CI=true, empty HOME): "9 passed, 0 failed", its steps taking 589 s. The later commits change documents
+and run records only.
 
 | Target | Does |
 |---|---|
