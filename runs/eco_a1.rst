@@ -52,3 +52,43 @@ Hold is met at every corner with 60 ps. The worst slews and loads are on buffers
 (``wire16521``, ``load_slew16501``): the round's new nets have no parasitics until the next extraction (EST-0027),
 so the buffers were sized for bare pins, which is what the next round is for. The setup guard now holds the worst
 slack and revision A's passing endpoints instead of the failing count (commit 55c4d89), and the rounds go to three.
+
+Run eco-a2
+----------
+
+The same command into a folder of its own (``ECO_BUILD=/var/cache/fdb-close1/fdb_revb2``) from commit 55c4d89:
+three rounds at most and the setup guard on the worst slack. The stage ran through and streamed the GDS.
+
+================  ============  ================  ============  =======================================
+Round             Cells         Nets routed again  Markers       Stage's own view after the round
+================  ============  ================  ============  =======================================
+1                 528           1,080 and 497      0             setup -0.358 ns (7), 349 slew pins
+                                trunk-rule nets
+2                 157           307 and 497        0             setup -0.046 ns (6), 55 slew pins,
+                                                                  fast hold -0.050 ns (2)
+3                 26            51 and 497         0             setup -0.175 ns (10), 90 misses left
+================  ============  ================  ============  =======================================
+
+Repairs by round: 278, 45 and 7 slew buffers; 131, 83 and 14 cells resized; 119, 29 and 5 hold buffers.
+``scripts/eco_moved.py`` against revision A's database: 511 cells added, 151 resized, 86 moved (0.175% of 49,281,
+limit 3%), none removed. Hold buffers 1.43% of cell area.
+
+Sign-off on the result (run signoff-revb-a2, ``--only timing,frozen``):
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    FAIL  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 40 pins over; worst _54608_/A 1.312 ns (at most 0.8),
+          u_pending.g_entry[14].u_key_gate.u_cell/GATE 1.312 ns
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -0.030885 ns (at least 0), hsh_alloc$_DFF_PN0_/Q to
+          u_pending.g_entry[14].mirror_index_q[4]$_DFFE_PN0P_/D; 4 of 13542 endpoints miss, by 0.078 ns in all
+    PASS  clocks, corners, parasitics, constrained, exceptions, sdc
+    figures: setup_slack_ns=-0.030885 hold_slack_ns=0.067789
+
+Hold is met at every corner with 60 ps, capacitance and clock slew are met, and setup at the slow corner is
+better than revision A's (-0.279 ns on 2 endpoints), since the rounds also size gates on slow paths. 40 pins stay
+over 0.8 ns, worst 1.312 ns. The stage's own timing read 0.14 ns more setup miss than sign-off. drc, lvs,
+routing, antenna, equiv, rtl and the other groups did not run on revision B; the whole sign-off of revision B is
+the next step, after revision A's next closing run.

@@ -50,3 +50,5 @@ signoff-a1,signoff,-0.279,-0.288,0.054,,0,872740,52.55,49267,signoff_a1.rst,whol
 sizing-a1,fix,-0.03,,0.00,,0,,,,signoff_a1.rst,trial after the run on its final database: one sizing-only routed round (69 cells; 196 nets) in the flow's view; not signed off
 eco-a1,eco,-0.358,,0.004,,0,,,,eco_a1.rst,revision B ECO round 1 on signoff-a1's database: 278 slew and 119 hold buffers; 349 pins over 0.8 ns left; stopped by the setup guard (7 failing against 4)
 signoff-revb-a1-timing,signoff,-0.252,,0.038,,,,,,eco_a1.rst,signoff run signoff/fdb_revb.toml --only timing on eco-a1: slew 330 pins over 0.8 ns; 10 load pins; hold met with 60 ps
+eco-a2,eco,-0.175,,0.018,,0,,,,eco_a1.rst,revision B ECO on signoff-a1's database: three rounds (528/157/26 cells); 0 markers; GDS written; moved 0.175%; hold buffers 1.43%
+signoff-revb-a2,signoff,-0.031,-0.078,0.068,,,,,,eco_a1.rst,signoff run signoff/fdb_revb.toml --only timing frozen on eco-a2: setup 4 endpoints; 40 slew pins over 0.8 ns (worst 1.312); capacitance and clocks met; frozen passes

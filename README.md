@@ -19,8 +19,11 @@ wires between the channels and the middle band, and the age macros at the band's
 Neither revision is signed off. Revision A's closing run, signoff-a1, is a whole `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 35437d9 (RTL frozen at commit 3cf0fc4) with an empty
 build folder. It gives SIGNOFF FAIL. Its real misses are setup at the slow corner (-0.279 ns on 2 endpoints) and
-18 pins over the 1.2 ns slew limit, each in `signoff/pending` with its figure. Revision B's ECO ran on that run's
-final database (run eco-a1); its figures are below where the run gave them. Release 1.0 is not named.
+18 pins over the 1.2 ns slew limit, each in `signoff/pending` with its figure. Revision B's ECO ran in three
+rounds on that run's final database (run eco-a2, commit 55c4d89), and sign-off's timing and frozen groups ran on
+it (run signoff-revb-a2): setup -0.031 ns on 4 endpoints and 40 pins over 0.8 ns remain, and its other groups
+have not run. Release 1.0 is not named. Figures of revision A come from commit 35437d9, those of revision B from
+commit 55c4d89 (`runs/signoff_a1.rst`, `runs/eco_a1.rst`).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -29,25 +32,26 @@ final database (run eco-a1); its figures are below where the run gave them. Rele
 | Bench runs passing | all | 16 of 16 items | same RTL | signoff-a1 `bench` |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 | same RTL | CI of commit 3329317 (`runs/mutants.rst`) |
 | Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | CI of commit 3329317 |
-| Setup WNS, `func` slow / typ / fast | 0 ns | -0.279 (2 endpoints, TNS -0.288) / +2.079 / +2.964 ns | -0.252 ns slow (1 endpoint) | signoff-a1 `slack`; B: signoff-revb-a1-timing |
+| Setup WNS, `func` slow / typ / fast | 0 ns | -0.279 (2 endpoints, TNS -0.288) / +2.079 / +2.964 ns | -0.031 ns slow (4 endpoints, TNS -0.078) | signoff-a1 `slack`; B: signoff-revb-a2 |
 | Setup WNS, `shift` slow / typ / fast | 0 ns | +6.260 / +6.975 / +7.371 ns | | signoff-a1 `slack` |
-| Hold WNS, `func` slow / typ / fast | 0 ns (40 ps A, 60 ps B) | +0.196 / +0.112 / +0.054 ns | worst +0.038 ns | signoff-a1 `slack`; B: signoff-revb-a1-timing |
+| Hold WNS, `func` slow / typ / fast | 0 ns (40 ps A, 60 ps B) | +0.196 / +0.112 / +0.054 ns | worst +0.068 ns | signoff-a1 `slack`; B: signoff-revb-a2 |
 | Hold WNS, `shift` slow / typ / fast | 0 ns | +0.272 / +0.139 / +0.062 ns | | signoff-a1 `slack` |
-| Slew on data nets, slow corner | 1.2 ns A, 0.8 ns B | 18 pins over, worst 1.772 ns | 330 pins over, worst 3.401 ns | signoff-a1 `electrical`; B: signoff-revb-a1-timing |
-| Capacitance, slow corner | 300 fF | 0 pins over | 10 pins over (526.5 fF) | signoff-a1 `electrical`; B: signoff-revb-a1-timing |
-| Clock pin slew, typical corner | 150 ps | met (worst 83 ps typ, 118 ps slow) | met | signoff-a1 `clocks`; own `clock_tree`; B: signoff-revb-a1-timing |
-| DRC, the kit's deck on the GDS | 0 | 0 markers | GDS not written yet | signoff-a1 `drc` |
+| Slew on data nets, slow corner | 1.2 ns A, 0.8 ns B | 18 pins over, worst 1.772 ns | 40 pins over, worst 1.312 ns | signoff-a1 `electrical`; B: signoff-revb-a2 |
+| Capacitance, slow corner | 300 fF | 0 pins over | 0 pins over | signoff-a1 `electrical`; B: signoff-revb-a2 |
+| Clock pin slew, typical corner | 150 ps | met (worst 83 ps typ, 118 ps slow) | met | signoff-a1 `clocks`; own `clock_tree`; B: signoff-revb-a2 `clocks` |
+| DRC, the kit's deck on the GDS | 0 | not run (GDS written by eco-a2) | signoff-a1 `drc` |
 | LVS, routing opens, antenna | 0 | clean; no open net; 0 nets | | signoff-a1 `lvs`, `routing`, `antenna` |
 | Static IR drop | 3% | 0.056% (0.67 mV) | | signoff-a1 `ir` |
 | Power at the typical corner | | 86.3 mW (23.9 mW in the macros) | | signoff-a1 `power` |
 | Clock insertion, `clk_core`, slow | 3.0 ns | 2.232 ns | | own `clock_tree`, signoff-a1 |
 | Clock skew over every sink, slow / typ / fast | 0.6 ns | 0.423 / 0.331 / 0.277 ns | | own `clock_tree`, signoff-a1 |
-| Hold buffers' share of cell area | 10% | 1.17% | | own `hold_buffers`, signoff-a1 |
+| Hold buffers' share of cell area | 10% | 1.17% | 1.43% | own `hold_buffers`, signoff-a1; B: eco-a2 |
 | Utilization of the core | 52% at the outline | 52.55% | | own `utilization`, signoff-a1 |
 | Die area and aspect | 5,530,000 um2, 1.55 to 1.65 | 2,967.36 x 1,863.54 um, 1.59 | same outline | signoff-a1 `goals` |
 | Scan shift through all 8 chains | every bit | 6,005 flops, no wrong bit | | own `scan_shift`, signoff-a1 |
 | Four-state reset | no unknown control output | none | | own `four_state`, signoff-a1 |
-| Instances moved by the ECO | 3% | | see `runs/eco_a1.rst` | own `eco_moved` |
+| Instances moved by the ECO | 3% | | 0.175% (86; 511 added, 151 resized) | own `eco_moved` on eco-a2 |
+| Frozen cells, pins, clock tree | unchanged | | unchanged | signoff-revb-a2 `frozen` |
 
 The figures of run signoff-f5, the first freeze's last sign-off, are in `runs/signoff_f5.rst`.
 
@@ -73,7 +77,9 @@ Open (figures in `signoff/pending`):
   were routed again, and the reroute took it back.
 - Revision A slew: 18 pins over 1.2 ns at the slow corner, worst 1.772 ns, among them the outputs of
   `u_table_a.rdata[242]` and `rdata[245]`, which the slew round on the extracted repair did not buffer.
-- Revision B: see `runs/eco_a1.rst` for what its ECO run reached.
+- Revision B: setup -0.031 ns on 4 endpoints and 40 pins over 0.8 ns after three ECO rounds (run
+  signoff-revb-a2); its drc, lvs, routing and the other groups, its own checks through make and its views have
+  not run (`runs/eco_a1.rst`).
 - Release 1.0: not run, since neither revision passes.
 - Four mutant survivors, two of them reachable only with a nearly full queue (`runs/mutants.rst`); the bench's
   hazards run with seed 3 fails on a bench fault (row S-8 of the review).
