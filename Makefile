@@ -150,7 +150,7 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/done
 
 # Timing and antenna repair on the routed layout
-$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py $(TCL_COMMON) \
+$(eval $(call stage_inputs,fix,$(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_drivers.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py $(TCL_COMMON) \
   $(FUNC_SDC),$(BUILD)/route/done,$(FIX_VARS)))
 $(BUILD)/fix/done: $(BUILD)/fix/inputs.sha
 	$(call run_stage,fix,$(OPENROAD) $(FLOW_DIR)/fix.tcl)
@@ -249,7 +249,7 @@ views: finish eco
 ECO_BUILD       ?= $(BUILD)_revb
 REVB_FUNC_SDC   := constraints/fdb_revb_func.sdc
 REVB_SHIFT_SDC  := constraints/fdb_revb_shift.sdc
-ECO_ROUNDS      ?= 3
+ECO_ROUNDS      ?= 4
 ECO_SLEW_MARGIN ?= 5
 ECO_ROUTE_ITERATIONS ?= 24
 ECO_CONGESTION_ITERATIONS ?= 10
@@ -257,7 +257,7 @@ ECO_FINAL       := $(ECO_BUILD)/eco/$(DESIGN)_revb_final
 export ECO_ROUNDS ECO_SLEW_MARGIN ECO_CONGESTION_ITERATIONS ECO_ROUTE_ITERATIONS
 ECO_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS ECO_ROUNDS ECO_SLEW_MARGIN \
   ECO_CONGESTION_ITERATIONS ECO_ROUTE_ITERATIONS
-$(eval $(call stage_inputs,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py \
+$(eval $(call stage_inputs,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slew_drivers.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py \
   scripts/stream_gds.py $(TCL_COMMON) $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) constraints/fdb_shift.sdc \
   $(BUILD)/finish/done,,$(ECO_VARS),$(ECO_BUILD)))
 $(ECO_BUILD)/eco/done: $(ECO_BUILD)/eco/inputs.sha

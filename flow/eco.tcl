@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/slew_drivers.tcl
 
 read_kit
 read_db $::env(BUILD)/finish/$::env(DESIGN)_final.odb
@@ -276,6 +277,7 @@ while {[misses $figures] > 0 && $round < $rounds && ![llength $problems]} {
   set before_pins [net_pins]
   unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  buffer_slew_drivers eco_$round
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
   set_case_analysis 0 [get_ports scan_en]

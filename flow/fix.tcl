@@ -6,6 +6,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/slew_drivers.tcl
 
 read_kit
 read_db $::env(BUILD)/route/$::env(DESIGN)_route.odb
@@ -125,6 +126,7 @@ remove_fillers
 routed_round repair {
   unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
+  buffer_slew_drivers fix_repair
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3
   unset_case_analysis [get_ports scan_en]
@@ -149,6 +151,7 @@ while {$slew_round < 3} {
   routed_round slew_$slew_round {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin 10
+    buffer_slew_drivers fix_slew_$::slew_round
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
   }
 }
