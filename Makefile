@@ -16,11 +16,15 @@ export CORE_WIDTH CORE_ROWS DIE_MARGIN_X DIE_MARGIN_Y WEST_COLUMN WAY_GAP CHANNE
 export MOUTH_OUTSIDE MOUTH_INSIDE PDN_FIRST_VDD_ROW PLACE_DENSITY PLACE_GPL_ARGS SIGNAL_LAYERS
 export BUILD FLOW_DIR FUNC_SDC RTL_FILES
 
-PIN      := taskset -c $(FLOW_CPUS)
-OPENROAD := $(PIN) openroad -no_init -exit
-YOSYS    := $(PIN) yosys -q
+# Cores of a stage: revision B's stages take ECO_CPUS, so that make -j2 signoff runs them beside revision A's
+# sign-off on other cores
+CPUS      = $(FLOW_CPUS)
+ECO_CPUS ?= $(FLOW_CPUS)
+PIN       = taskset -c $(CPUS)
+OPENROAD  = $(PIN) openroad -no_init -exit
+YOSYS     = $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -215,13 +219,22 @@ own-checks: finish
 	done; test $$failed -eq 0
 
 # Every stage to GDS for both revisions, sign-off of each in both modes and the project's own checks
-# Revision B is the ECO of revision A's final database, so it runs after revision A's sign-off.
-signoff: finish
+# Revision B is the ECO of revision A's final database. With make -j2 and ECO_CPUS set apart from FLOW_CPUS, the
+# ECO and revision B's checks run beside revision A's checks and sign-off. Each half writes its status, so that
+# a failing half does not stop the other, and signoff fails if either failed.
+signoff-a: finish
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	echo $$status > $(BUILD)/signoff_status.txt
+
+signoff-b: finish
+	@status=0; $(MAKE) --no-print-directory own-checks-revb CPUS=$(ECO_CPUS) || status=1; \
 	$(SIGNOFF_REVB) -D build=$(BUILD) -D eco_build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	echo $$status > $(ECO_BUILD)/signoff_status.txt
+
+signoff: signoff-a signoff-b
+	@echo "Revision A: $$(cat $(BUILD)/signoff_status.txt), revision B: $$(cat $(ECO_BUILD)/signoff_status.txt) (0 is no failure)"; \
+	test "$$(cat $(BUILD)/signoff_status.txt)" = 0 && test "$$(cat $(ECO_BUILD)/signoff_status.txt)" = 0
 
 # Hand-off views: GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC
 # One folder for each revision, revision B's with its own constraints
