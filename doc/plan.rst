@@ -736,7 +736,11 @@ Revision A's repairs therefore work to tighter slews than its own limit. The rep
 ns (a 40% margin), because detailed routing lengthens the wires between the middle band and the channels and the
 routed repair can add only a few buffers. The routed repair works to 1.0 ns (17%) with sign-off's corner
 capacitance. Nets that end above 0.8 ns are left to revision B's ECO, which adds and sizes buffers beside the long
-buses and the SRAM input pins. The channel mouths stay under soft blockages and the placement density stays at
+buses and the SRAM input pins. repair_design plans its buffers on the placement's wire estimates, so a net that the
+router takes round a way keeps its slew round after round (three nand2_2 gates in the channel between table B's
+ways 1 and 4 drove 0.26 pF through three ECO rounds of run eco-a2). After each repair_design, the routed repair and
+the ECO therefore put a sg13g2_buf_8 beside the driver of every net that is still over the limit on its extracted
+parasitics (``flow/slew_drivers.tcl``). The channel mouths stay under soft blockages and the placement density stays at
 0.55, so there is room for those buffers there.
 
 The flow's estimates and extractions scale capacitance by 1.12 at the slow corner and 0.88 at the fast corner, and
@@ -755,6 +759,8 @@ nets whose pins changed, antenna repair, a search for open nets and fill. It sto
 a frozen cell or pin, and on setup worse than revision A's. ``scripts/eco_moved.py`` holds the share of revision
 A's instances that moved to 3%, and ``signoff/fdb_revb.toml`` signs revision B off against the same locked limits,
 with revision A's final netlist as its synthesized netlist and a ``[frozen]`` table on revision A's database.
+``make -j2 signoff`` with ``ECO_CPUS`` apart from ``FLOW_CPUS`` runs the ECO and revision B's checks beside
+revision A's own checks and sign-off, once revision A's final database is written.
 
 Sizes
 =====

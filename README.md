@@ -108,7 +108,7 @@ and run records only.
 |---|---|
 | `make bench` | `signoff run signoff/fdb.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement under `build/fdb/` |
-| `make signoff` | every stage to GDS, the ECO, the project's own scripts and `signoff run` for both revisions (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the ECO, the project's own scripts and `signoff run` for both revisions (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); with `-j2` and `ECO_CPUS` apart from `FLOW_CPUS`, revision B's half runs beside revision A's sign-off |
 | `make views` | hand-off views of both revisions: GDS, LEF, Liberty at slow, typ and fast, netlist, SPEF of each corner, SDC of each mode |
 | `make eco` | revision B's ECO on `$(BUILD)/finish/fdb_final.odb` into `$(ECO_BUILD)/eco/` (default `build/fdb_revb`) |
 | `make own-checks-revb` | the project's own checks on revision B's layout, with the share of cells that the ECO moved |
