@@ -42,7 +42,7 @@ proc buffer_slew_drivers {name} {
     set box [$inst getBBox]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name ${name}_slew -net_name ${name}_slew
+      -buffer_name ${name}_slew_buf -net_name ${name}_slew_net
     incr count
   }
   puts "FLOW $name: drivers of [dict size $nets] nets over the slew limit, $count buffered"
