@@ -92,3 +92,39 @@ better than revision A's (-0.279 ns on 2 endpoints), since the rounds also size 
 over 0.8 ns, worst 1.312 ns. The stage's own timing read 0.14 ns more setup miss than sign-off. drc, lvs,
 routing, antenna, equiv, rtl and the other groups did not run on revision B; the whole sign-off of revision B is
 the next step, after revision A's next closing run.
+
+Probe of run eco-a2's database
+------------------------------
+
+The 40 pins that sign-off found over 0.8 ns lie on 11 nets. On the stage's own extraction of round 3, one more
+``repair_design`` at the same margin repaired 23 of 26 nets and left three unchanged: ``_59864_``, ``_59980_`` and
+``_59857_``, nand2_2 gates at about (1,598, 290) um in the channel between table B's ways 1 and 4, each driving one
+buffer at about (1,600, 533) um, on the far side of way 1. The router takes those nets round the way: 0.26 pF of
+wire on 240 um of half-perimeter, 1.30, 1.17 and 0.92 ns at the slow corner. ``repair_design`` plans its buffers on
+the placement's estimate, so it sees no need. ``flow/slew_drivers.tcl`` now puts a buf_8 beside the driver of each
+net that is still over the limit on its extracted parasitics after ``repair_design``, in the routed repair and in
+the ECO. In a probe on the same database, ``insert_buffer`` placed them as intended.
+
+Run eco-a3
+----------
+
+``make eco BUILD=/var/cache/fdb-close1/fdb ECO_BUILD=/var/cache/fdb-close1/fdb_revb3 FLOW_CPUS=8-14`` from commit
+e095759: four rounds at most, driver buffers after ``repair_design``, the setup guard after each round.
+
+Round 1: ``repair_design`` as in eco-a1 (418 slew and 5 fanout violations, 131 cells resized, 278 buffers in 364
+nets); 102 nets were still over the limit on their parasitics and got a driver buffer each; ``repair_timing -hold``
+inserted 119 buffers. 630 cells added, resized or moved, 1,191 nets and the 497 trunk-rule nets routed again, to 0
+markers; one antenna round (11 violations, then 0); no open net.
+
+After round 1, in the stage's own timing: setup func slow -0.492 ns (12 endpoints), hold slow / fast +0.129 /
++0.005 ns, 334 slew pins at slow and 29 at fast, 14 load pins. The setup guard stopped the rounds. The worst path
+(``u_table_b.cmp_key[33]`` to ``cmp_hit_b[4]``) runs through ``load_slew16501``, a buf_1 that the round's
+``repair_design`` added, driving 0.563 pF at 3.527 ns (2.574 ns of delay): a slew miss, sized for bare pins
+(EST-0027), that the next round repairs. The driver buffer on the same path (``eco_1_slew16688``) took 0.205 ns.
+
+Two faults of the commit showed here, and are fixed in commit 20fc87e: the driver buffers took the same names as
+their nets, so that reading the SPEF took the nets' nodes for pins of those instances (STA-1652 on about 130 lines,
+and those nets' parasitics were not read); and the guard after each round stopped the rounds on a miss that the
+next round repairs. The guard now judges the last round only and writes its finding to ``setup_guard.txt`` and the
+log, and sign-off's slack check judges revision B's setup. eco-a3 wrote its database after one round; no GDS and no
+sign-off were made from it.
