@@ -273,8 +273,11 @@ while {[misses $figures] > 0 && $round < $rounds} {
     read_spef -corner $corner $reports/round_[expr {$round - 1}]_$corner.spef
   }
 
-  # Repair slew and load, then hold, in both modes
-  # Case analysis is lifted so that shift paths are repaired too.
+  # Repair slew and load in both modes, setup in the functional mode, then hold in both modes
+  # Case analysis is lifted so that shift paths are repaired too. The setup repair follows the slew repair, since
+  # revision A's database misses setup and the slew buffers land on its slow paths: in ECO run eco-a4, with no
+  # setup repair, the worst path (hash_key[47] to u_pending.key_same_q[15]) went through four new buffers of
+  # rounds 1 and 2 in a row and setup fell from -0.388 to -0.597 ns in the stage's view.
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
@@ -282,7 +285,9 @@ while {[misses $figures] > 0 && $round < $rounds} {
   unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   buffer_slew_drivers eco_$round
-  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
   set_case_analysis 0 [get_ports scan_en]
 
