@@ -277,7 +277,9 @@ while {[misses $figures] > 0 && $round < $rounds} {
   # Case analysis is lifted so that shift paths are repaired too. The setup repair follows the slew repair, since
   # revision A's database misses setup and the slew buffers land on its slow paths: in ECO run eco-a4, with no
   # setup repair, the worst path (hash_key[47] to u_pending.key_same_q[15]) went through four new buffers of
-  # rounds 1 and 2 in a row and setup fell from -0.388 to -0.597 ns in the stage's view.
+  # rounds 1 and 2 in a row and setup fell from -0.388 to -0.597 ns in the stage's view. On that database's third
+  # round, the setup repair sized 7 gates and swapped pins on 3 in 10 s, to 0.013 ns before routing. Revision B
+  # only adds and resizes, so the repair removes no buffer.
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
@@ -286,7 +288,7 @@ while {[misses $figures] > 0 && $round < $rounds} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   buffer_slew_drivers eco_$round
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3
+  repair_timing -setup -setup_margin 0.0 -max_buffer_percent 3 -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
   set_case_analysis 0 [get_ports scan_en]
