@@ -128,3 +128,33 @@ and those nets' parasitics were not read); and the guard after each round stoppe
 next round repairs. The guard now judges the last round only and writes its finding to ``setup_guard.txt`` and the
 log, and sign-off's slack check judges revision B's setup. eco-a3 wrote its database after one round; no GDS and no
 sign-off were made from it.
+
+Run eco-a4
+----------
+
+The same command into ``ECO_BUILD=/var/cache/fdb-close1/fdb_revb4`` from commit 20fc87e: four rounds at most,
+driver buffers named apart from their nets, the setup guard on the last round only. The stage ran through and
+streamed the GDS.
+
+================  ============  ================  ==============================================================
+Round             Cells         Nets routed again  Stage's own view after the round (func, slow unless named)
+================  ============  ================  ==============================================================
+1                 630           1,191 and 497      setup -0.492 ns (12), 334 slew pins, fast hold +0.005 ns
+2                 175           326 and 497        setup -0.597 ns (12), 38 slew pins, fast hold +0.034 ns
+3                 28            60 and 497         setup -0.597 ns (12), 18 slew pins, fast hold +0.048 ns
+4                 7             13 and 497         setup -0.585 ns (12), 7 slew pins, 0 load pins, fast hold +0.051 ns
+================  ============  ================  ==============================================================
+
+Driver buffers by round: 102, 16, 1 and 0 (in rounds 3 and 4 the one net left, ``net16511``, was already driven by
+a buf_8 of round 2). ``repair_design``: 278, 45, 9 and 1 buffers; 131, 87, 12 and 3 cells resized. Hold buffers:
+119, 27, 6 and 3. Every round routed to 0 markers. The setup guard wrote: setup in mode func at the slow corner
+went from -0.388 ns (4 failing) to -0.585 ns (12 failing).
+
+Slew now falls round by round (7 pins left in the stage's view, against 45 after three rounds of eco-a2), but
+setup fell. After round 3 the worst path (``hash_key[47]`` to ``u_pending.key_same_q[15]``, -0.597 ns) ran
+through ``fanout16838``, ``load_slew16840`` and ``load_slew16839``, buffers that rounds 1 and 2 of
+``repair_design`` put in a row on a fanout tree of revision A, with no setup repair after them. A probe on that
+database (the round's repairs, then ``repair_timing -setup``) sized 7 gates and swapped pins on 3 in 10 s, to
++0.013 ns before routing. Each ECO round now repairs setup in the functional mode after the slew repair
+(``-skip_buffer_removal``, since revision B only adds and resizes), from commit f985a29. eco-a4 was not signed
+off.

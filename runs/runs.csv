@@ -53,3 +53,4 @@ signoff-revb-a1-timing,signoff,-0.252,,0.038,,,,,,eco_a1.rst,signoff run signoff
 eco-a2,eco,-0.175,,0.018,,0,,,,eco_a1.rst,revision B ECO on signoff-a1's database: three rounds (528/157/26 cells); 0 markers; GDS written; moved 0.175%; hold buffers 1.43%
 signoff-revb-a2,signoff,-0.031,-0.078,0.068,,,,,,eco_a1.rst,signoff run signoff/fdb_revb.toml --only timing frozen on eco-a2: setup 4 endpoints; 40 slew pins over 0.8 ns (worst 1.312); capacitance and clocks met; frozen passes
 eco-a3,eco,-0.492,,0.005,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's database with driver buffers (commit e095759): round 1 only (102 driver buffers; 630 cells); 334 slew pins left; stopped by the setup guard on a round-1 buf_1 at 0.563 pF; driver buffers named like their nets (STA-1652); no GDS
+eco-a4,eco,-0.585,,0.051,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's database (commit 20fc87e): four rounds (630/175/28/7 cells); 7 slew pins left in the stage's view; setup guard: -0.388 to -0.585 ns (12 endpoints); GDS written; not signed off
