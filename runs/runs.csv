@@ -54,3 +54,5 @@ eco-a2,eco,-0.175,,0.018,,0,,,,eco_a1.rst,revision B ECO on signoff-a1's databas
 signoff-revb-a2,signoff,-0.031,-0.078,0.068,,,,,,eco_a1.rst,signoff run signoff/fdb_revb.toml --only timing frozen on eco-a2: setup 4 endpoints; 40 slew pins over 0.8 ns (worst 1.312); capacitance and clocks met; frozen passes
 eco-a3,eco,-0.492,,0.005,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's database with driver buffers (commit e095759): round 1 only (102 driver buffers; 630 cells); 334 slew pins left; stopped by the setup guard on a round-1 buf_1 at 0.563 pF; driver buffers named like their nets (STA-1652); no GDS
 eco-a4,eco,-0.585,,0.051,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's database (commit 20fc87e): four rounds (630/175/28/7 cells); 7 slew pins left in the stage's view; setup guard: -0.388 to -0.585 ns (12 endpoints); GDS written; not signed off
+signoff-a2,signoff,0.050,,0.049,0,0,873189,52.56,49283,signoff_a2.rst,closing run: make -j2 signoff from a clean clone (5dea6b9 moved to 8a86887 before the stages reading changed files); revision A passes every item; FAIL only on two stale pending rows; slew worst 1.080 ns; DRC 0; ECO half stopped in round 2 with GRT-0183 after a jumper
+signoff-a2-confirm,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a2.rst,make signoff-a at d315878 on signoff-a2's build (pending rows removed; no stage ran): SIGNOFF PASS fdb 29 passed

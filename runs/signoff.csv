@@ -2,17 +2,17 @@ name,figure,value
 fdb,bench_cycles_per_kframe,3000
 fdb,bench_cycles_per_kframe_one_credit,6000
 fdb,bench_result_latency_cycles,7
-fdb,cell_area_um2,872745
+fdb,cell_area_um2,873189
 fdb,core_area_um2,5.42538e+06
 fdb,die_area_um2,5.52979e+06
 fdb,die_aspect_ratio,1.59232
 fdb,excepted_endpoints,3652
 fdb,exceptions,16
-fdb,hold_slack_ns,0.05399
+fdb,hold_slack_ns,0.048741
 fdb,max_delays_ns,28
 fdb,period_ns,8
-fdb,power_mw,86.341
-fdb,setup_slack_ns,-0.278868
+fdb,power_mw,86.352
+fdb,setup_slack_ns,0.050362
 fdb,synth_cells,36933
 fdb,timed_endpoints,28722
-fdb,wire_length_um,4.8882e+06
+fdb,wire_length_um,4.88345e+06

@@ -98,3 +98,7 @@ Confirmation run (signoff-a2-confirm)
 ``make signoff-a SIGNOFF_FLAGS=--record FLOW_CPUS=0-7`` in the same clone, moved forward to commit d315878 (the
 pending rows removed, the ECO's antenna repair changed): every stage and own check was up to date, so only
 sign-off ran, on the same database.
+
+SIGNOFF PASS fdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record. The figures are those of the
+closing run (setup +0.050 ns, hold +0.049 ns, 0 slew pins, 0 DRC markers in 2,584 s, lvs 11 of 11, ir 0.056%),
+and the record check wrote its 17 figures to ``runs/signoff.csv``.
