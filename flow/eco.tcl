@@ -313,14 +313,16 @@ while {[misses $figures] > 0 && $round < $rounds} {
   check_frozen
   route_changes $before $before_pins $round
 
-  # Repair antennas on the rerouted wires, with diodes only
-  # In the ECO of run signoff-a2's database, round 2's antenna repair put a jumper on one net (GRT-0302) and then
-  # legalized all 49,879 cells; the incremental global route after it stopped with GRT-0183 (heap underflow) on
-  # the clock net clknet_7_56__leaf_clk_core_regs. Diodes alone had served every earlier ECO round.
+  # Repair antennas on the rerouted wires, with diodes only and one iteration a call
+  # In the ECO of run signoff-a2's database, round 2's antenna repair went into a second iteration of its own,
+  # which legalized all 49,879 cells, and the global route after it stopped with GRT-0183 (heap underflow) on the
+  # clock net clknet_7_56__leaf_clk_core_regs, with jumpers (the first time) and with diodes only (the second).
+  # The tool warns that it should run one iteration on detailed routes (GRT-0121); the rounds of this loop, each
+  # with its detailed route, take the place of the further iterations.
   set antenna_round 0
   while {[check_antennas] > 0 && $antenna_round < 3} {
     incr antenna_round
-    repair_antennas -iterations 5 -ratio_margin 20 -diode_only
+    repair_antennas -iterations 1 -ratio_margin 20 -diode_only
     global_route -start_incremental
     destroy_rule_wires
     global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
