@@ -56,3 +56,5 @@ eco-a3,eco,-0.492,,0.005,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's d
 eco-a4,eco,-0.585,,0.051,,0,,,,eco_a1.rst,revision B ECO trial on signoff-a1's database (commit 20fc87e): four rounds (630/175/28/7 cells); 7 slew pins left in the stage's view; setup guard: -0.388 to -0.585 ns (12 endpoints); GDS written; not signed off
 signoff-a2,signoff,0.050,,0.049,0,0,873189,52.56,49283,signoff_a2.rst,closing run: make -j2 signoff from a clean clone (5dea6b9 moved to 8a86887 before the stages reading changed files); revision A passes every item; FAIL only on two stale pending rows; slew worst 1.080 ns; DRC 0; ECO half stopped in round 2 with GRT-0183 after a jumper
 signoff-a2-confirm,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a2.rst,make signoff-a at d315878 on signoff-a2's build (pending rows removed; no stage ran): SIGNOFF PASS fdb 29 passed
+eco-a5,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,revision B half of the closing run signoff-a2 (commit 8a86887): round 1 (619 cells) then GRT-0183 on clock net clknet_7_56 in round 2's antenna repair (second iteration legalized all cells; one jumper); no database
+eco-a6,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,as eco-a5 with diodes only (commit d315878): same figures; the same GRT-0183 in round 2's antenna repair second iteration; no database
