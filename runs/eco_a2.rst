@@ -46,3 +46,14 @@ more diodes, and its global route stopped with the same GRT-0183 on the same clo
 cause. The tool warns that the repair should run one iteration on a detailed route (GRT-0121, on every call of
 these runs); the ECO now calls it with one iteration, and its own antenna rounds, each with a detailed route, take
 the place of the further iterations (commit 8fd869b).
+
+Run eco-a7
+----------
+
+``make own-checks-revb ECO_ROUNDS=2 FLOW_CPUS=8-14`` in the same clone at commit 8fd869b, two rounds at most so
+that it could end within the time left. Rounds 1 and 2 repeated eco-a5's repairs. In round 2 the antenna repair, now
+one iteration a call, found 5 violations and inserted 7 diodes with no further legalization, and no GRT-0183
+followed: the stage went on to the detailed route of its antenna round. It was still in that detailed route
+(about 51 minutes into the run) when it was stopped by hand, so that the work could land; it wrote no database, no
+GDS and no sign-off. Whether the antenna rounds, the open-net search and fill complete on this database, and the
+figures after round 2, are still open.

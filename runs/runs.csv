@@ -58,3 +58,4 @@ signoff-a2,signoff,0.050,,0.049,0,0,873189,52.56,49283,signoff_a2.rst,closing ru
 signoff-a2-confirm,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a2.rst,make signoff-a at d315878 on signoff-a2's build (pending rows removed; no stage ran): SIGNOFF PASS fdb 29 passed
 eco-a5,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,revision B half of the closing run signoff-a2 (commit 8a86887): round 1 (619 cells) then GRT-0183 on clock net clknet_7_56 in round 2's antenna repair (second iteration legalized all cells; one jumper); no database
 eco-a6,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,as eco-a5 with diodes only (commit d315878): same figures; the same GRT-0183 in round 2's antenna repair second iteration; no database
+eco-a7,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,as eco-a6 with one antenna repair iteration a call and ECO_ROUNDS=2 (commit 8fd869b): round 2's antenna repair (7 diodes) passed without GRT-0183; stopped by hand in the detailed route after it; no database

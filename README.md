@@ -82,7 +82,8 @@ Closed:
 
 Open (figures in `signoff/pending`):
 - Revision B: no ECO has yet run through on the signed-off revision A database (runs eco-a5 and eco-a6 stopped
-  with GRT-0183 in round 2's antenna repair; the repair now runs one iteration a call, not yet run through). Its
+  with GRT-0183 in round 2's antenna repair; with the repair at one iteration a call, run eco-a7 passed that point
+  and was stopped by hand in the detailed route after it). Its
   last sign-off, on the previous database: setup -0.031 ns on 4 endpoints and 40 pins over 0.8 ns (timing and
   frozen groups only); its drc, lvs, routing and the other groups and its own checks have not run.
 - Hand-off views: revision A's were written from its signed-off database by the commands of `make views`, run
