@@ -269,6 +269,14 @@ puts "FLOW revision A's database under revision B's constraints:\n$start"
 # after each round stopped the rounds there.
 while {[misses $figures] > 0 && $round < $rounds} {
   incr round
+  # Placement estimates first, then the extracted parasitics over them
+  # With the extraction alone, the resizer has no estimate for a net that it makes or changes (EST-0027) and sees
+  # only its pins' load. In ECO run eco-a7, round 1 so put wire buffers of the smallest size (buf_1) on nets that
+  # the router then made 0.58 pF long: 3.6 ns of slew at the slow corner and the round's worst setup path (-0.262
+  # ns against -0.057 ns before the round). With placement estimates under the extraction, nets that the repairs
+  # leave alone keep their extracted parasitics and new or changed nets get estimates: on round 1's database, the
+  # same repair_design then chose buf_8 for those wire buffers.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $reports/round_[expr {$round - 1}]_$corner.spef
   }
