@@ -269,18 +269,6 @@ puts "FLOW revision A's database under revision B's constraints:\n$start"
 # after each round stopped the rounds there.
 while {[misses $figures] > 0 && $round < $rounds} {
   incr round
-  # Placement estimates first, then the extracted parasitics over them
-  # With the extraction alone, the resizer has no estimate for a net that it makes or changes (EST-0027) and sees
-  # only its pins' load. In ECO run eco-a7, round 1 so put wire buffers of the smallest size (buf_1) on nets that
-  # the router then made 0.58 pF long: 3.6 ns of slew at the slow corner and the round's worst setup path (-0.262
-  # ns against -0.057 ns before the round). With placement estimates under the extraction, nets that the repairs
-  # leave alone keep their extracted parasitics and new or changed nets get estimates: on round 1's database, the
-  # same repair_design then chose buf_8 for those wire buffers.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/round_[expr {$round - 1}]_$corner.spef
-  }
-
   # Repair slew and load in both modes, setup in the functional mode, then hold in both modes
   # Case analysis is lifted so that shift paths are repaired too. The setup repair follows the slew repair, since
   # revision A's database misses setup and the slew buffers land on its slow paths: in ECO run eco-a4, with no
@@ -290,6 +278,21 @@ while {[misses $figures] > 0 && $round < $rounds} {
   # only adds and resizes, so the repair removes no buffer.
   remove_fillers
   global_route -start_incremental
+  # Placement estimates first, then the extracted parasitics over them
+  # With the extraction alone, the resizer has no estimate for a net that it makes or changes (EST-0027) and sees
+  # only its pins' load. In ECO run eco-a7, round 1 so put wire buffers of the smallest size (buf_1) on nets that
+  # the router then made 0.58 pF long: 3.6 ns of slew at the slow corner and the round's worst setup path (-0.262
+  # ns against -0.057 ns before the round). With placement estimates under the extraction, nets that the repairs
+  # leave alone keep their extracted parasitics and new or changed nets get estimates: on round 1's database, the
+  # same repair_design then chose buf_8 for those wire buffers.
+  #
+  # The estimate follows the edits that precede the repairs (fillers removed), since the estimator stops a repair
+  # with EST-0104 (inconsistent parasitics state) on a net changed after it.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/round_[expr {$round - 1}]_$corner.spef
+  }
+
   set before [snapshot]
   set before_pins [net_pins]
   unset_case_analysis [get_ports {scan_mode scan_en}]

@@ -57,3 +57,33 @@ followed: the stage went on to the detailed route of its antenna round. It was s
 (about 51 minutes into the run) when it was stopped by hand, so that the work could land; it wrote no database, no
 GDS and no sign-off. Whether the antenna rounds, the open-net search and fill complete on this database, and the
 figures after round 2, are still open.
+
+Probe of eco-a7's round 1 database
+----------------------------------
+
+``round_1.odb`` of eco-a7 with its own extraction (sign-off's corner scale), revision B's SDC. The worst setup path
+(-0.262 ns, ``u_table_a.rdata[231]`` to ``cmp_hit_a[3]``) ran through ``wire16532``, a ``sg13g2_buf_1`` that round
+1's ``repair_design`` put on the register's net, driving 0.577 pF at a 3.63 ns slew (2.58 ns of delay) to three
+loads up to 586 um away along the channel under table A. The 14 pins over their load limits at the slow corner
+were all new cells of round 1 (``wire16526`` to ``wire16600``, ``load_slew16593``, all ``buf_1``, and the hold
+cell ``hold16719``, a ``dlygate4sd3_1`` driving two ``buf_8`` 340 um apart), and so were the worst slew pins.
+
+Cause: the ECO read the extracted parasitics alone, so the resizer had no estimate for a net it made or changed
+(EST-0027, "no estimated parasitics. Using wire load models") and sized each new buffer for its pins' load only.
+With ``estimate_parasitics -placement`` ahead of ``read_spef``, the same ``repair_design`` on that database gave no
+EST-0027 and chose ``buf_8`` for the wire buffers that it had sized ``buf_1`` (the unchanged nets kept their
+extracted parasitics: the worst slack before the repair was -0.262 ns in both sessions). The ECO now does so in
+each round (commit b7e5ce1).
+
+Run eco-a8 (stopped at once)
+----------------------------
+
+``make signoff-b FLOW_CPUS=8-14 ECO_CPUS=8-14`` in the same clone at commit b7e5ce1. The estimate ran before the
+fillers were removed, and round 1's ``repair_design`` stopped at once with EST-0104 (inconsistent parasitics
+state): the estimator had recorded the nets changed by the removal and refuses to repair over them. The estimate
+now follows the removal and the start of the incremental global route. A trial of that order in a scratch folder
+(ECO_ROUNDS=1, stopped by hand once its repairs were done) passed the repairs: ``repair_design`` found 411 slew
+and 5 fanout violations, resized 135 cells and inserted 271 buffers; 5 nets were still over the limit on their
+estimates (96 in eco-a5); the setup repair found no violation; the hold repair found 176 endpoints (worst -0.409
+ns with the margin, at ``u_table_b.u_way[4].u_ram.u_ram/A_DIN[33]``) and met them with 44 buffers and 1 resize
+(112 buffers in eco-a5).
