@@ -21,6 +21,11 @@ set reports $::env(STAGE_DIR)
 # With 2,511 nets and the 522 trunk-rule nets to route again, the incremental global route of build f5 was
 # still maze routing after 30 minutes at the default 50 congestion iterations (GRT-0273 on 22 trunk nets).
 # The ECO's global routes stop after fewer iterations and leave the rest of the overflow to detailed routing.
+#
+# No congestion report is asked of them. The incremental global route takes the report's file name as a string that
+# it no longer holds: in the closing run signoff-a2 and in ECO run eco-a9's first two rounds the reports came out
+# in the checkout's root under names of unreadable bytes, and eco-a9's round 3 route stopped with ODB-0269, unable
+# to open "EXTRACT_SPEF=build/fdb_revb/eco/round_2.spef" (an environment string) as that file.
 set ::global_route_args [list -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion]
 set design $::env(DESIGN)
 puts "FLOW fixed standard cells released: [release_fixed_cells]"
@@ -207,7 +212,7 @@ proc route_changes {before before_pins round} {
   }
   puts "FLOW round $round: $placed cells added, resized or moved, [dict size $touched] nets routed again"
   puts "FLOW round $round: nets with a non-default rule routed again: [destroy_rule_wires]"
-  global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_$round.rpt
+  global_route -end_incremental {*}$::global_route_args
   route_in_detail $round
 }
 
@@ -247,7 +252,7 @@ proc route_in_detail {round} {
       }
     }
     destroy_rule_wires
-    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_markers_$again.rpt
+    global_route -end_incremental {*}$::global_route_args
     detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
 }
@@ -336,7 +341,7 @@ while {[misses $figures] > 0 && $round < $rounds} {
     repair_antennas -iterations 1 -ratio_margin 20 -diode_only
     global_route -start_incremental
     destroy_rule_wires
-    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_antenna_$antenna_round.rpt
+    global_route -end_incremental {*}$::global_route_args
     route_in_detail $round
   }
   puts "FLOW round $round: antenna repair rounds: $antenna_round"
@@ -354,7 +359,7 @@ while {[misses $figures] > 0 && $round < $rounds} {
       }
     }
     destroy_rule_wires
-    global_route -end_incremental {*}$::global_route_args -congestion_report_file $reports/congestion_${round}_open_$open_round.rpt
+    global_route -end_incremental {*}$::global_route_args
     route_in_detail $round
     set open [open_nets $round.$open_round]
   }

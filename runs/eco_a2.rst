@@ -87,3 +87,38 @@ and 5 fanout violations, resized 135 cells and inserted 271 buffers; 5 nets were
 estimates (96 in eco-a5); the setup repair found no violation; the hold repair found 176 endpoints (worst -0.409
 ns with the margin, at ``u_table_b.u_way[4].u_ram.u_ram/A_DIN[33]``) and met them with 44 buffers and 1 resize
 (112 buffers in eco-a5).
+
+Run eco-a9
+----------
+
+``make signoff-b FLOW_CPUS=8-14 ECO_CPUS=8-14`` in the same clone at commit dc8329c (estimate after the fillers
+are removed), four rounds at most. Figures in the stage's own view:
+
+==========================================  ==============  ==============  ==============
+After round                                 0 (A)           1               2
+==========================================  ==============  ==============  ==============
+Setup, func slow                            -0.057 (1)      -0.133 (1)      -0.028 (1)
+Setup, shift slow                           +6.235          +6.115          +6.556
+Hold, func slow / fast                      +0.155 / +0.003 +0.207 / +0.033 +0.207 / +0.042
+Hold, shift fast                            +0.023          +0.033          +0.043
+Pins over 0.8 ns, slow / fast               1,067 / 0       98 / 3          3 / 0
+Pins over their load limits, slow           4               3               0
+Cells added, resized or moved in the round                  527             91
+Nets routed again (and 497 trunk-rule nets)                 1,083           185
+Detailed route markers                                      0               0
+==========================================  ==============  ==============  ==============
+
+Round 1: 411 slew and 5 fanout violations, 135 cells resized and 271 buffers inserted, 5 driver buffers, no setup
+violation before routing, 44 hold buffers and 1 resize. Round 2: 76 slew violations, 32 resized and 34 buffers,
+8 driver buffers, no setup violation before routing, 12 hold buffers. The worst setup path after round 1
+(``u_table_b.adr_way[3]`` to ``cmp_word_b[0]``, -0.133 ns) ran through two of round 1's wire buffers, ``buf_2``
+cells 118 um and 164 um from their loads whose routed nets were 2,120 and 2,013 um long (0.46 pF each before the
+corner scale): the router took the rerouted nets far round the crowded channel under table B. Round 2 sized them
+on their extracted wires.
+
+Round 3 (3 slew pins; 3 driver buffers, 12 hold buffers, 25 cells, 52 nets) stopped in its incremental global
+route with ODB-0269: the router was unable to open ``EXTRACT_SPEF=build/fdb_revb/eco/round_2.spef`` "to write
+markers". That string is an environment setting of the stage, not the congestion report's name that the call
+gave; the run's first two rounds had already left two files with names of unreadable bytes in the checkout's root,
+as the closing run signoff-a2 had. The incremental global route holds the report's name after it is freed. The
+ECO no longer asks for congestion reports. No database; revision B's sign-off in the same make found no files.
