@@ -113,8 +113,7 @@ violation before routing, 44 hold buffers and 1 resize. Round 2: 76 slew violati
 8 driver buffers, no setup violation before routing, 12 hold buffers. The worst setup path after round 1
 (``u_table_b.adr_way[3]`` to ``cmp_word_b[0]``, -0.133 ns) ran through two of round 1's wire buffers, ``buf_2``
 cells 118 um and 164 um from their loads whose routed nets were 2,120 and 2,013 um long (0.46 pF each before the
-corner scale): the router took the rerouted nets far round the crowded channel under table B. Round 2 sized them
-on their extracted wires.
+corner scale), 18 and 12 times the distance between their pins. Where those routes ran was not looked at.
 
 Round 3 (3 slew pins; 3 driver buffers, 12 hold buffers, 25 cells, 52 nets) stopped in its incremental global
 route with ODB-0269: the router was unable to open ``EXTRACT_SPEF=build/fdb_revb/eco/round_2.spef`` "to write
