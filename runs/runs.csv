@@ -59,3 +59,10 @@ signoff-a2-confirm,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a2.rst,mak
 eco-a5,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,revision B half of the closing run signoff-a2 (commit 8a86887): round 1 (619 cells) then GRT-0183 on clock net clknet_7_56 in round 2's antenna repair (second iteration legalized all cells; one jumper); no database
 eco-a6,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,as eco-a5 with diodes only (commit d315878): same figures; the same GRT-0183 in round 2's antenna repair second iteration; no database
 eco-a7,eco,-0.262,,-0.004,,0,,,,eco_a2.rst,as eco-a6 with one antenna repair iteration a call and ECO_ROUNDS=2 (commit 8fd869b): round 2's antenna repair (7 diodes) passed without GRT-0183; stopped by hand in the detailed route after it; no database
+eco-a8,eco,,,,,,,,,eco_a2.rst,make signoff-b at b7e5ce1 on signoff-a2's build: placement estimate before the fillers were removed; round 1's repair_design stopped with EST-0104; no database
+eco-a9,eco,-0.028,,0.042,,0,,,,eco_a2.rst,as eco-a8 at dc8329c (estimate after the fillers are removed): rounds 1 and 2 to 3 slew pins; round 3's global route stopped with ODB-0269 on a freed congestion-report name; no database
+eco-a10,eco,-0.058,,0.042,,0,880635,52.69,49782,signoff_a3.rst,ECO stage of closing run signoff-a3 (2f07929): three rounds; 0 slew and load pins; 499 added 158 resized 94 moved (0.191%)
+signoff-a3,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a3.rst,closing run make -j2 signoff from a clean clone (b7e5ce1 moved to 60b84fb before the stages reading the changes): fdb SIGNOFF PASS 29; fdb_revb SIGNOFF PASS 30 (setup +0.093 hold +0.057 with 60 ps; 0 pins over 0.8 ns)
+views-a3,views,,,,,,,,,signoff_a3.rst,make views on signoff-a3's build at 64b7d71: both revisions' GDS LEF Liberty netlist SPEF SDC
+release-a,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a3.rst,signoff run fdb --release on signoff-a3's build at 64b7d71: SIGNOFF PASS fdb 30 passed
+release-b,signoff,0.093,,0.057,,0,880635,52.69,49782,signoff_a3.rst,signoff run fdb_revb --release on signoff-a3's build at 64b7d71: SIGNOFF PASS fdb_revb 31 passed

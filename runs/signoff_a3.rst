@@ -97,3 +97,61 @@ detailed route over the changed nets and the trunk-rule nets ended at 0 markers,
 Before the ECO, revision A's sign-off hold slack with 60 ps in place of 40 ps is A's figure less 20 ps, since the
 uncertainty moves every hold check by the same amount: func +0.176 / +0.092 / +0.029 ns and shift +0.281 /
 +0.139 / +0.051 ns at slow / typ / fast. Pins over 0.8 ns before the ECO: 1,067 at slow in the stage's view.
+
+Revision B's own checks in the same run, all passing: clock insertion 2.224 ns at slow, skew 0.400 ns, worst clock
+pin slew 119 ps at slow; hold buffers 1.45% of cell area (797 cells); utilization 52.69%; scan shift through all
+8 chains (6,240 flops) with no wrong bit; four-state reset, 684 cycles with no unknown control output; moved cells
+0.191% (limit 3%).
+
+**SIGNOFF PASS fdb_revb: 30 passed**; not applicable: rebuilt, levels, faults, record. The drc check (the kit's deck,
+862 rules) took 2,758 s. The record check wrote revision B's figures to ``runs/signoff.csv``, committed in 64b7d71.
+
+=================================  ===============  ===============  ===============
+Slack with 60 ps hold (ns)         slow             typ              fast
+=================================  ===============  ===============  ===============
+Setup, func                        +0.093           +2.089           +2.975
+Hold, func                         +0.229           +0.126           +0.057
+Setup, shift                       +6.576           +7.154           +7.466
+Hold, shift                        +0.301           +0.159           +0.074
+=================================  ===============  ===============  ===============
+
+- Electrical at revision B's 0.8 ns: 0 pins over at any corner, worst 0.785 ns at slow
+  (``u_table_a.cmp_key[19]/D``); 0 over capacitance (worst 23.37 fF); 0 over fanout.
+- frozen 6 of 6: logic, ports, pins, pin order, outline and clock tree unchanged; cells added 478, resized 158,
+  moved 94 (0.191%), removed 0 as sign-off counts them.
+- Clocks 16 of 16: clock pin slew 83.2 ps at typical; ``clk_core`` mean arrival 1.881 ns at slow; port skew
+  0.088 ns (``clk_core``) and 0.166 ns (``clk_ring``).
+- drc 0 markers; lvs 11 of 11 (228,853 instances, 48,763 nets, 197 ports); antenna 0 nets; routing 0 of 48,201
+  nets open, 0 violations; ir 0.056%; power 86.6 mW at typical; utilization 52.69%.
+- equiv (revision B's netlist against revision A's final netlist) and rtl (against the frozen RTL) passed, each
+  "compared only with scan_en = 0".
+
+Against revision A under revision B's constraints, the ECO moved setup at the slow corner from +0.050 ns (A with
+its own constraints; the setup uncertainty is the same) to +0.093 ns, hold at the fast corner from +0.029 ns
+(A's +0.049 ns less the 20 ps) to +0.057 ns, and the pins over 0.8 ns from 1,067 (the stage's view) to 0.
+
+Views (run views-a3)
+--------------------
+
+``make views FLOW_CPUS=8-14`` in the same clone at commit 64b7d71 (revision B's record added; no stage ran again):
+for each revision the GDS, abstract LEF, Liberty at slow, typical and fast (each corner in a session of its own),
+netlist, SPEF of each corner and the SDC of each mode, into ``build/fdb/views`` and ``build/fdb_revb/views``. The
+two abstracts are the same file.
+
+Release runs (release-a, release-b)
+-----------------------------------
+
+On the same build, at commit 64b7d71, side by side (cores 0 to 6 and 7 to 13):
+
+- ``signoff run signoff/fdb.toml --release -D build=build/fdb --out build/fdb/release``: **SIGNOFF PASS fdb: 30
+  passed**; not applicable: frozen, rebuilt, levels, faults. record 19 of 19 against ``runs/signoff.csv``; drc
+  739 s.
+- ``signoff run signoff/fdb_revb.toml --release -D build=build/fdb -D eco_build=build/fdb_revb --out
+  build/fdb_revb/release``: **SIGNOFF PASS fdb_revb: 31 passed**; not applicable: rebuilt, levels, faults. record 20
+  of 20; goals 8 of 8; drc 825 s.
+
+Every figure of both reports equals the closing run's (only a simulation's run time differs). In the release runs
+the drc check ran 590 of the deck's rules, leaving out the kit's extra rules ("a release of over 10,000 cells"),
+where the closing run ran 862; neither checked density. Earlier, at commit 60b84fb, revision A's release run had
+also passed (30 passed) and revision B's had failed only on its record check, since ``runs/signoff.csv`` then had
+no row for ``fdb_revb``; the closing run's record, committed in 64b7d71, closed that.

@@ -10,56 +10,62 @@ data transition.
 
 <img src="doc/images/fdb_routed.png" width="420" alt="Routed FDB: two strips of six ways with their channels, the middle band with the queue, and the age macros at its east end">
 
-The routed block of run signoff-a2 (picture by `scripts/layout_picture.tcl` from `make finish`): table A's ways at
-the top, table B's at the bottom, each strip facing its channel, the 120 um gaps between ways that carry the
-wires between the channels and the middle band, and the age macros at the band's east end.
+The routed block of revision A (picture by `scripts/layout_picture.tcl` from `make finish`, run signoff-a2; run
+signoff-a3 rebuilt the same database byte for byte): table A's ways at the top, table B's at the bottom, each strip
+facing its channel, the 120 um gaps between ways that carry the wires between the channels and the middle band,
+and the age macros at the band's east end.
 
 ## Status
 
-Revision A is signed off: run signoff-a2-confirm gives SIGNOFF PASS for `fdb` (29 checks passed) at commit d315878.
-Its closing run, signoff-a2, is one `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 5dea6b9,
-moved forward to commit 8a86887 before the stages that read the changed files ran (`runs/signoff_a2.rst`), with an
-empty build folder (RTL frozen at commit 3cf0fc4). In it every check of revision A passed on its items; the verdict
-was FAIL only on the two pending rows of run signoff-a1 that it made stale. With the rows removed, `make signoff-a`
-at commit d315878 on the same build ran sign-off again (run signoff-a2-confirm). Revision B is not signed off. Its
-ECO on the signed-off database stopped twice in round 2 with GRT-0183 in the antenna repair's second iteration
-(runs eco-a5 and eco-a6, `runs/eco_a2.rst`); the repair now runs one iteration a call. Its last sign-off figures
-(run signoff-revb-a2, timing and frozen groups only) are of an ECO on revision A's previous database and stand in
-`signoff/pending`. Release 1.0 is not named.
+Both revisions are signed off, and release 1.0 is commit 64b7d71.
+
+- Closing run signoff-a3: one `make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-7 ECO_CPUS=8-14` from a clean
+  clone with an empty build folder (RTL frozen at commit 3cf0fc4). The clone was made at commit b7e5ce1 and moved
+  forward to commit 60b84fb before any stage that reads a changed file started (the ECO script twice, the pending
+  list once; `runs/signoff_a3.rst`), so every stage ran on the files of commit 60b84fb. Revision A:
+  **SIGNOFF PASS fdb, 29 passed**. Revision B: **SIGNOFF PASS fdb_revb, 30 passed**.
+- Release 1.0, commit 64b7d71: that commit adds revision B's figures to `runs/signoff.csv` (written by the
+  closing run's `--record`) and otherwise changes documents only. On the closing run's
+  build at that commit, `signoff run signoff/fdb.toml --release` gives **SIGNOFF PASS fdb, 30 passed** (run
+  release-a) and `signoff run signoff/fdb_revb.toml --release` gives **SIGNOFF PASS fdb_revb, 31 passed** (run
+  release-b). An earlier release run of revision B at commit 60b84fb failed only on its record check, before that
+  row was committed.
+- Hand-off views of both revisions: `make views` on that build at commit 64b7d71 (run views-a3).
+
+Revision A's database is byte for byte that of the earlier closing run signoff-a2, and its figures are the same.
+Revision B is the ECO of that database in three rounds (ECO run eco-a10 in signoff-a3).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | same RTL | signoff-a2 `bench` |
-| Result latency without contention, cycles | 7 | 7 | same RTL | signoff-a2 `bench` |
-| Bench runs passing | all | 16 of 16 items | same RTL | signoff-a2 `bench` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 (93.3% / 90.0%) | same RTL | signoff-a2 `mutants`; `runs/mutants.rst` |
-| Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | signoff-a2 `coverage` |
-| Setup WNS, `func` slow / typ / fast | 0 ns | +0.050 / +2.088 / +2.972 ns | -0.031 ns slow (4 endpoints), on signoff-a1's database | signoff-a2 `slack`; B: signoff-revb-a2 |
-| Setup WNS, `shift` slow / typ / fast | 0 ns | +6.261 / +6.975 / +7.371 ns | met (signoff-revb-a2) | signoff-a2 `slack`; B: signoff-revb-a2 |
-| Hold WNS, `func` slow / typ / fast | 0 ns (40 ps A, 60 ps B) | +0.196 / +0.112 / +0.049 ns | worst +0.068 ns with 60 ps (signoff-revb-a2) | signoff-a2 `slack`; B: signoff-revb-a2 |
-| Hold WNS, `shift` slow / typ / fast | 0 ns | +0.301 / +0.159 / +0.071 ns | met (signoff-revb-a2) | signoff-a2 `slack`; B: signoff-revb-a2 |
-| Slew on data nets, slow corner | 1.2 ns A, 0.8 ns B | 0 pins over, worst 1.080 ns | 40 pins over 0.8 ns, worst 1.312 ns (signoff-revb-a2) | signoff-a2 `electrical`; B: signoff-revb-a2 |
-| Capacitance, every corner | the cells' limits | 0 pins over | 0 pins over (signoff-revb-a2) | signoff-a2 `electrical`; B: signoff-revb-a2 |
-| Clock pin slew, typical corner | 150 ps | 82 ps (118 ps slow) | met (signoff-revb-a2) | signoff-a2 `clocks`, own `clock_tree`; B: signoff-revb-a2 |
-| DRC, the kit's deck on the GDS | 0 | 0 markers | not run | signoff-a2 `drc` |
-| LVS, routing opens, antenna | 0 | 11 of 11; 0 of 47,723 nets open; 0 nets | not run | signoff-a2 `lvs`, `routing`, `antenna` |
-| Static IR drop | 3% | 0.056% (0.67 mV) | not run | signoff-a2 `ir` |
-| Power at the typical corner | | 86.4 mW (23.9 mW in the macros) | | signoff-a2 `power` |
-| Clock insertion, `clk_core`, slow | 3.0 ns | 2.238 ns | not measured; the ECO leaves the tree as it is | own `clock_tree` in signoff-a2 |
-| Clock skew over every sink, slow / typ / fast | 0.6 ns | 0.423 / 0.331 / 0.275 ns | not measured; the ECO leaves the tree as it is | own `clock_tree` in signoff-a2 |
-| Hold buffers' share of cell area | 10% | 1.19% | 1.43% (eco-a2) | own `hold_buffers` in signoff-a2; B: `runs/eco_a1.rst` |
-| Utilization of the core | 52% at the outline | 52.56% | | own `utilization`, signoff-a2 `placement` |
-| Die area and aspect | 5,530,000 um2, 1.55 to 1.65 | 2,967.36 x 1,863.54 um, 5,529,794 um2, 1.592 | same outline | signoff-a2 `goals` |
-| Scan shift through all 8 chains | every bit | 6,240 flops, no wrong bit | not run | own `scan_shift` in signoff-a2 |
-| Four-state reset | no unknown control output | none in 684 cycles | not run | own `four_state` in signoff-a2 |
-| Instances moved by the ECO | 3% | | 0.175% (eco-a2) | own `eco_moved`, `runs/eco_a1.rst` |
-| Frozen cells, pins, clock tree | unchanged | | unchanged (signoff-revb-a2) | signoff-revb-a2 `frozen` |
+| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | same RTL | signoff-a3 `bench` |
+| Result latency without contention, cycles | 7 | 7 | same RTL | signoff-a3 `bench` |
+| Bench runs passing | all | 16 of 16 items | same RTL, 16 of 16 | signoff-a3 `bench` |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 (93.3% / 90.0%) | same RTL | signoff-a3 `mutants`; `runs/mutants.rst` |
+| Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | signoff-a3 `coverage` |
+| Setup WNS, `func` slow / typ / fast | 0 ns | +0.050 / +2.088 / +2.972 ns | +0.093 / +2.089 / +2.975 ns | signoff-a3 `slack` |
+| Setup WNS, `shift` slow / typ / fast | 0 ns | +6.261 / +6.975 / +7.371 ns | +6.576 / +7.154 / +7.466 ns | signoff-a3 `slack` |
+| Hold WNS, `func` slow / typ / fast | 0 ns with 40 ps (A), 60 ps (B) | +0.196 / +0.112 / +0.049 ns | +0.229 / +0.126 / +0.057 ns | signoff-a3 `slack` |
+| Hold WNS, `shift` slow / typ / fast | 0 ns | +0.301 / +0.159 / +0.071 ns | +0.301 / +0.159 / +0.074 ns | signoff-a3 `slack` |
+| Slew on data nets, every corner | 1.2 ns (A), 0.8 ns (B) | 0 pins over, worst 1.080 ns (slow) | 0 pins over 0.8 ns, worst 0.785 ns (slow) | signoff-a3 `electrical` |
+| Capacitance, every corner | the cells' limits | 0 pins over | 0 pins over | signoff-a3 `electrical` |
+| Clock pin slew, typical corner | 150 ps | 82 ps (118 ps slow) | 83 ps (119 ps slow) | signoff-a3 `clocks`, own `clock_tree` |
+| DRC, the kit's deck on the GDS | 0 | 0 markers | 0 markers | signoff-a3 `drc` |
+| LVS, routing opens, antenna | 0 | 11 of 11; 0 of 47,723 nets open; 0 nets | 11 of 11; 0 of 48,201 nets open; 0 nets | signoff-a3 `lvs`, `routing`, `antenna` |
+| Static IR drop | 3% | 0.056% (0.67 mV) | 0.056% (0.67 mV) | signoff-a3 `ir` |
+| Power at the typical corner | | 86.4 mW (23.9 mW in the macros) | 86.6 mW (23.9 mW in the macros) | signoff-a3 `power` |
+| Clock insertion, `clk_core`, slow | 3.0 ns | 2.238 ns | 2.224 ns | own `clock_tree` in signoff-a3 |
+| Clock skew over every sink, slow | 0.6 ns | 0.423 ns (0.331 typ, 0.275 fast) | 0.400 ns | own `clock_tree` in signoff-a3 |
+| Hold buffers' share of cell area | 10% | 1.19% (647 cells) | 1.45% (797 cells) | own `hold_buffers` in signoff-a3 |
+| Utilization of the core | 52% at the outline | 52.56% | 52.69% | own `utilization` in signoff-a3 |
+| Die area and aspect | 5,530,000 um2, 1.55 to 1.65 | 2,967.36 x 1,863.54 um, 5,529,794 um2, 1.592 | same outline | signoff-a3 `goals` |
+| Scan shift through all 8 chains | every bit | 6,240 flops, no wrong bit | 6,240 flops, no wrong bit | own `scan_shift` in signoff-a3 |
+| Four-state reset | no unknown control output | none in 684 cycles | none in 684 cycles | own `four_state` in signoff-a3 |
+| Instances moved by the ECO | 3% | | 94 of 49,297, 0.191%; 499 added, 158 resized, 0 removed | own `eco_moved` in signoff-a3 |
+| Frozen logic, ports, pins, outline, clock tree | unchanged | | unchanged, 6 of 6 | signoff-a3 `frozen` |
 
-Revision A's figures come from commit 8a86887 (run signoff-a2, whose stages are those of that commit). Revision B's
-come from commit 55c4d89 (ECO run eco-a2 and sign-off run signoff-revb-a2 on revision A's previous database of run
-signoff-a1, `runs/eco_a1.rst`); they are not yet figures of the signed-off revision A. The figures of run
-signoff-a1, the previous closing run, are in `runs/signoff_a1.rst`, and those of signoff-f5, the first freeze's
-last sign-off, in `runs/signoff_f5.rst`.
+Every figure of the table comes from run signoff-a3 at commit 60b84fb (`runs/signoff_a3.rst`); the release runs
+gave the same figures. The ECO runs that led to revision B's script are in `runs/eco_a1.rst` and
+`runs/eco_a2.rst`; revision A's earlier closing runs in `runs/signoff_a2.rst` and `runs/signoff_a1.rst`, and the first freeze's last sign-off in `runs/signoff_f5.rst`.
 
 ## Closed and open
 
@@ -70,29 +76,27 @@ Closed:
 - Full RTL at full size, frozen at commit 3cf0fc4 after the SEL stage and pending queue were formed a cycle
   earlier from registers (`doc/plan.rst`, RTL freeze; reviewed in `doc/design_review.rst`, rows S-1 to S-8).
 - The flow from RTL to GDS, with the flow's estimates and extractions at sign-off's corner capacitance and via
-  resistance (`runs/correlation_f5.rst`), the age macros clear of the ways by the kit's NW.b1 rule, leaf buffers
-  for far clock sinks, a full global route after each repair at global route, and a routed repair in rounds that
-  buffers the drivers of nets left over the slew limit and ends with a sizing round.
+  resistance (`runs/correlation_f5.rst`), and a routed repair in rounds that buffers the drivers of nets left over
+  the slew limit and ends with a sizing round.
 - Revision A's sign-off: setup at the slow corner from -1.228 ns on 154 endpoints (signoff-f5) through -0.279 ns
-  on 2 (signoff-a1) to +0.050 ns (signoff-a2); slew misses from 40 pins to 18 to none; capacitance, clock pin slew
-  and NW.b1 misses gone.
-- The revision B ECO as a scripted stage (`make eco`) that repairs slew, setup and hold in rounds, its constraints
-  by mode, its sign-off configuration (`signoff/fdb_revb.toml`) and the moved-cell check; `make -j2 signoff` runs
-  it beside revision A's sign-off.
+  on 2 (signoff-a1) to +0.050 ns (signoff-a2, signoff-a3); slew misses from 40 pins to 18 to none.
+- Revision B: the ECO as a scripted stage (`make eco`) that repairs slew, setup and hold in rounds on the routed
+  database, with placement estimates under the extracted parasitics for the nets it makes, and its sign-off at its
+  own limits (`signoff/fdb_revb.toml`), with the moved-cell check.
+- Hand-off views of both revisions (`make views`) and release 1.0.
 
-Open (figures in `signoff/pending`):
-- Revision B: no ECO has yet run through on the signed-off revision A database (runs eco-a5 and eco-a6 stopped
-  with GRT-0183 in round 2's antenna repair; with the repair at one iteration a call, run eco-a7 passed that point
-  and was stopped by hand in the detailed route after it). Its
-  last sign-off, on the previous database: setup -0.031 ns on 4 endpoints and 40 pins over 0.8 ns (timing and
-  frozen groups only); its drc, lvs, routing and the other groups and its own checks have not run.
-- Hand-off views: revision A's were written from its signed-off database by the commands of `make views`, run
-  by hand while the ECO ran; `make views` itself, and revision B's views, have not run.
-- Release 1.0: not run, since revision B does not pass.
+Open:
 - Four mutant survivors, two of them reachable only with a nearly full queue (`runs/mutants.rst`); the bench's
   hazards run with seed 3 fails on a bench fault (row S-8 of the review).
 - A raw host write of a word whose key hashes to another bucket is treated as keyed for a few cycles (see the known
   limitations in `doc/interface.rst`).
+- The revision B setup margin is thin in the ECO's own view: it ends at -0.058 ns on one endpoint, as revision A's
+  database does under revision B's constraints (-0.057 ns); sign-off reads +0.093 ns.
+- The drc check does not check density in any run ("density was not checked"), and in the release runs it leaves
+  out the kit's extra rules ("a release of over 10,000 cells": 590 rules against 862 in the closing run).
+- The fix stage of revision A still asks its incremental global routes for congestion reports, whose file names the
+  tool mishandles (`runs/eco_a2.rst`, run eco-a9); it wrote them under unreadable names in run signoff-a2 and
+  none in signoff-a3. It is left as it is so that revision A's signed-off database rebuilds unchanged.
 
 ## Using it
 
@@ -123,6 +127,11 @@ and run records only.
 | `make own-checks-revb` | the project's own checks on revision B's layout, with the share of cells that the ECO moved |
 | `make prelayout` | hierarchical synthesis and timing before layout, by path family |
 | `make model` | Python model self-test, vectors check and the Murphi models |
+
+The release runs, from the project's root after `make signoff`:
+
+    signoff run signoff/fdb.toml --release -D build=build/fdb --out build/fdb/release
+    signoff run signoff/fdb_revb.toml --release -D build=build/fdb -D eco_build=build/fdb_revb --out build/fdb_revb/release
 
 Each stage saves its database and runs again only when the content of its inputs changes. OpenROAD reads a stage's
 script as it runs, so a script must not be edited while its stage runs.
