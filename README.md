@@ -65,7 +65,8 @@ Revision B is the ECO of that database in three rounds (ECO run eco-a10 in signo
 
 Every figure of the table comes from run signoff-a3 at commit 60b84fb (`runs/signoff_a3.rst`); the release runs
 gave the same figures. The ECO runs that led to revision B's script are in `runs/eco_a1.rst` and
-`runs/eco_a2.rst`; revision A's earlier closing runs in `runs/signoff_a2.rst` and `runs/signoff_a1.rst`, and the first freeze's last sign-off in `runs/signoff_f5.rst`.
+`runs/eco_a2.rst`; revision A's earlier closing runs in `runs/signoff_a2.rst` and `runs/signoff_a1.rst`, and the
+first freeze's last sign-off in `runs/signoff_f5.rst`.
 
 ## Closed and open
 
@@ -90,8 +91,9 @@ Open:
   hazards run with seed 3 fails on a bench fault (row S-8 of the review).
 - A raw host write of a word whose key hashes to another bucket is treated as keyed for a few cycles (see the known
   limitations in `doc/interface.rst`).
-- The revision B setup margin is thin in the ECO's own view: it ends at -0.058 ns on one endpoint, as revision A's
-  database does under revision B's constraints (-0.057 ns); sign-off reads +0.093 ns.
+- Revision B's setup margin is thin: the ECO's own view (the flow's Liberty on the same extraction, about 0.1 ns
+  more pessimistic than sign-off) ends at -0.058 ns on one endpoint, as it reads revision A's database under
+  revision B's constraints (-0.057 ns); sign-off reads +0.093 ns for revision B and +0.050 ns for revision A.
 - The drc check does not check density in any run ("density was not checked"), and in the release runs it leaves
   out the kit's extra rules ("a release of over 10,000 cells": 590 rules against 862 in the closing run).
 - The fix stage of revision A still asks its incremental global routes for congestion reports, whose file names the
@@ -112,9 +114,9 @@ It runs `make ci`: the bench with coverage and mutants, the routed repair's open
 (`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
 placement with the flow's checks, the floorplan check and its bad-input test (the age macros' well clearance and
 revision B's SDC figures among them), the ECO's moved-cell check on the placed database and on a copy with 4% of
-its cells moved, and `signoff run --early` on the placed database. A clean checkout of commit 8fd869b ran as CI
-runs it (CI=true, empty HOME): "9 passed, 0 failed", its steps taking 440 s. The later commits change documents
-and run records only.
+its cells moved, and `signoff run --early` on the placed database. A clean checkout of commit be91d2e ran as CI
+runs it (CI=true, empty HOME): "9 passed, 0 failed", its steps taking 628 s. The later commits change documents
+only.
 
 | Target | Does |
 |---|---|
