@@ -101,7 +101,9 @@ proc routed_round {name repairs} {
   puts "FLOW nets with a non-default rule routed again: [destroy_rule_wires]"
 
   # Route the changes
-  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_$name.rpt
+  # No congestion report is asked of an incremental global route, as it keeps the report's file name as a string
+  # that it has freed (files with unreadable names in the checkout's root in run signoff-a2).
+  global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -176,7 +178,7 @@ while {[check_antennas] > 0 && $round < 3} {
   repair_antennas -iterations 5 -ratio_margin 20
   global_route -start_incremental
   destroy_rule_wires
-  global_route -end_incremental -congestion_report_file $reports/congestion_antenna_$round.rpt
+  global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW antenna repair rounds on the routed wires: $round"
@@ -197,7 +199,7 @@ while {[llength $open] && $round < 4} {
     }
   }
   destroy_rule_wires
-  global_route -end_incremental -congestion_report_file $reports/congestion_open_$round.rpt
+  global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   set open [open_nets $round]
 }
