@@ -24,7 +24,7 @@ PIN       = taskset -c $(CPUS)
 OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -255,6 +255,20 @@ VIEWS := $(BUILD)/views
 views: finish eco
 	$(call write_views,$(FINAL),$(VIEWS),constraints/fdb_)
 	$(call write_views,$(ECO_FINAL),$(ECO_BUILD)/views,constraints/fdb_revb_)
+
+# MD5 of every stage's output and of both revisions' GDS, netlist and SPEF, which identify a build
+md5:
+	@mkdir -p $(BUILD)
+	scripts/stage_md5.sh $(BUILD) $(ECO_BUILD) > $(BUILD)/md5.txt; status=$$?; cat $(BUILD)/md5.txt; exit $$status
+
+# Metal density of both revisions' GDS by the kit's density deck, a measurement outside sign-off
+DENSITY_THREADS ?= 4
+density:
+	@mkdir -p $(BUILD)/density $(ECO_BUILD)/density
+	$(PIN) $(PYTHON) scripts/density.py $(FINAL).gds $(DESIGN) $(BUILD)/density $(DENSITY_THREADS) \
+	  > $(BUILD)/density/density.txt; status=$$?; cat $(BUILD)/density/density.txt; exit $$status
+	$(PIN) $(PYTHON) scripts/density.py $(ECO_FINAL).gds $(DESIGN) $(ECO_BUILD)/density $(DENSITY_THREADS) \
+	  > $(ECO_BUILD)/density/density.txt; status=$$?; cat $(ECO_BUILD)/density/density.txt; exit $$status
 
 # Revision B ECO on revision A's final database
 # The stage reads $(BUILD)/finish without building it, so that it can start from a finished build of another

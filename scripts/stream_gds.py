@@ -64,5 +64,9 @@ missing = [name for name in empty if not allowed.match(name)]
 orphans = [cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if missing or orphans:
     sys.exit("cells without layout: %s; orphan cells: %s" % (missing[:10], orphans[:10]))
-result.write(gds_file)
+
+# Write no dates into the library and cell records, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print("FLOW GDS written:", gds_file, "cells", result.cells())
