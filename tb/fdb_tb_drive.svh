@@ -193,6 +193,7 @@
     bit          uncontended;
     bit          background;
     key_t        da_key;
+    bit          either;
   } expect_t;
 
   frame_t  frame_queue [$];
@@ -224,6 +225,15 @@
   longint  init_ready_cycle = 0;
   int      n_core_resets = 0;
   longint  ready_low_after_accept [2];
+
+  // command written and not yet seen done, which a core reset makes the core run again
+  int      flight_op = 0;
+  logic [15:0] flight_entry = '0;
+  bit      repeat_open = 0;
+  int      repeat_flushes = 0;
+  int      repeat_stations = 0;
+  int      repeat_hits = 0;
+  int      repeat_misses = 0;
 
   // credit model and queue manager
   int      credit_count = CREDITS;
@@ -441,6 +451,11 @@
       last_progress = c;
       res_credit = 1'b0;
       model.m_reset();
+      if (flight_op == OP_FLUSH) begin
+        if (!repeat_open) repeat_flushes++;
+        repeat_open = 1;
+        model.m_repeat_begin(flight_entry[3:0], flight_entry[5]);
+      end
       if (!presenting && frame_queue.size() > 0 && frame_queue[0].not_before <= c) begin
         presented = frame_queue.pop_front();
         presenting = 1;
@@ -527,6 +542,10 @@
         else if (res_hit === 1'b0 && !head.allow.ok_miss)
           fail($sformatf("tag %h (accepted cycle %0d, destination %h): miss, expected %s", head.tag,
                          head.accepted, head.da_key, allow_text(head.allow)));
+        if (head.either) begin
+          if (res_hit === 1'b1) repeat_hits++;
+          else repeat_misses++;
+        end
         result_hit[head.id] = res_hit;
         result_cycle[head.id] = c;
         result_port[head.id] = res_port;
@@ -607,6 +626,7 @@
       head.uncontended = 0;
       head.background = presented.background;
       head.da_key = {presented.fid, presented.da};
+      head.either = !presented.override && model.m_repeat_either;
       expect_queue.push_back(head);
       accept_cycle[presented.id] = c;
       if (accept_logging) accept_log.push_back(c);
@@ -849,6 +869,7 @@
         if (!rst_ring_n) begin
           locked_expected = 0;
           was_reset = 1;
+          flight_op = 0;
         end
         if (was_reset) ring_junk();
         else begin
@@ -913,6 +934,7 @@
 
   task automatic reg_read(logic [7:0] address, output logic [15:0] data);
     ring_packet(ring_header_of(NODE, 1'b0, address), 16'(rnd()), 1'b0, data);
+    if (address == R_STATUS && data[0] === 1'b0 && data[1] === 1'b1) command_seen_done();
   endtask
 
   task automatic ring_idle(int count);
@@ -988,6 +1010,8 @@
     command_written = 1;
     -> command_write_seen;
     command_apply_cycle = now;
+    flight_op = command_op;
+    flight_entry = staged[R_ENTRY];
     locked_expected = 0;
     command_expect = host_exp_none();
     if (!command_model) return;
@@ -1003,6 +1027,26 @@
     endcase
     if (command_op == OP_INSERT && command_expect.found != 1 && command_expect.full != 1)
       note_known(command_key);
+  endfunction
+
+  // Close the window of a repeated FLUSH once STATUS shows its completion
+  function automatic void command_seen_done();
+    string filter;
+    flight_op = 0;
+    if (!repeat_open) return;
+    repeat_open = 0;
+    repeat_stations += model.m_repeat_stations;
+    filter = model.m_repeat_all ? "every port" : $sformatf("port %0d", model.m_repeat_port);
+    $display("  FLUSH of %s repeated after a core reset, done by cycle %0d, stations learned on %s while it ran: %0d",
+             filter, cyc, filter, model.m_repeat_stations);
+    model.m_repeat_end();
+  endfunction
+
+  function automatic void report_end();
+    $display("  run ended in core cycle %0d", cyc);
+    if (repeat_flushes == 0) return;
+    $display("  FLUSH repeats after core resets %0d, stations accepted stored or cleared %0d (%0d hits, %0d misses)",
+             repeat_flushes, repeat_stations, repeat_hits, repeat_misses);
   endfunction
 
   task automatic wait_host_idle();

@@ -212,6 +212,14 @@ class fdb_model;
   logic [3:0] m_ghost [key_t];
   longint     m_ghost_time [key_t];
 
+  // FLUSH repeated after a core reset
+  bit         m_repeat_on;
+  bit         m_repeat_all;
+  logic [3:0] m_repeat_port;
+  bit         m_repeat_keys [key_t];
+  bit         m_repeat_either;
+  int         m_repeat_stations;
+
   function void m_reset();
     for (int t = 0; t < 2; t++)
       for (int b = 0; b < 512; b++) begin
@@ -241,6 +249,31 @@ class fdb_model;
     m_drops = 0;
     m_ghost.delete();
     m_ghost_time.delete();
+    m_repeat_on = 0;
+    m_repeat_keys.delete();
+    m_repeat_either = 0;
+    m_repeat_stations = 0;
+  endfunction
+
+  // Open the window of a FLUSH that the core runs again after the init walk
+  function void m_repeat_begin(logic [3:0] port, bit flush_all);
+    m_repeat_on = 1;
+    m_repeat_port = port;
+    m_repeat_all = flush_all;
+  endfunction
+
+  function void m_repeat_end();
+    m_repeat_on = 0;
+  endfunction
+
+  // A station learned or moved while the repeated FLUSH runs may be stored before or after the flush reaches its
+  // bucket (Resets), so when the flush's filter matches it, its way is held as possibly empty.
+  function void m_repeat_mark(key_t key, int t, int b, int w);
+    if (!m_repeat_on || mt[t][b][w][58]) return;
+    if (!m_repeat_all && mt[t][b][w][57:54] != m_repeat_port) return;
+    mun[t][b][w] = 1;
+    if (!m_repeat_keys.exists(key)) m_repeat_stations++;
+    m_repeat_keys[key] = 1;
   endfunction
 
   // Aging bounds
@@ -425,11 +458,13 @@ class fdb_model;
     int t;
     int b;
     int w;
+    m_repeat_either = 0;
     m_parity_lookup(key, group);
     if (group) return allow_miss();
     if (m_find(key, now, t, b, w)) begin
       allow = allow_hit(mt[t][b][w][57:54]);
       if (!m_certain(t, b, w, now)) allow.ok_miss = 1;
+      m_repeat_either = mun[t][b][w] && m_repeat_keys.exists(key);
       return allow;
     end
     if (m_ghost.exists(key)) begin
@@ -467,12 +502,17 @@ class fdb_model;
         m_cnt_move++;
       end
       if (!certain) mun[t][b][w] = !enabled;
+      m_repeat_mark(key, t, b, w);
       return;
     end
     if (m_ghost.exists(key)) m_cnt_exact = 0;
     if (!enabled) return;
-    if (m_place(key, src, 1'b0, now, now, t, b, w)) m_cnt_learn++;
-    else m_drops++;
+    if (m_place(key, src, 1'b0, now, now, t, b, w)) begin
+      m_cnt_learn++;
+      m_repeat_mark(key, t, b, w);
+    end else begin
+      m_drops++;
+    end
   endfunction
 
   function allow_t m_frame(logic [3:0] src, logic [5:0] fid, logic [47:0] da, logic [47:0] sa,

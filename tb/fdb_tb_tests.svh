@@ -34,6 +34,7 @@
   task automatic finish_run();
     bg_stop();
     drain();
+    report_end();
     $display("summary %s: %0d requests accepted, %0d results, %0d core resets, %0d errors", test_name,
              total_accepted, total_results, n_core_resets, n_errors + model.errors);
     $display("  %0d ring resets, %0d words ignored while the node was in reset", n_ring_resets, ring_ignored_words);
