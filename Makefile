@@ -25,7 +25,7 @@ OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
 .PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
-  bench mutants prelayout ci model clean FORCE
+  bench mutants regress prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -362,6 +362,13 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+
+# Every run of the bench on each seed of REGRESS_SEEDS, one simulation a core of REGRESS_CPUS, outside CI
+# The table of results goes to build/regress/summary.txt, and any failing seed fails the target.
+REGRESS_CPUS  ?= 0-3
+REGRESS_SEEDS ?= 1-20
+regress:
+	python3 scripts/regress.py --cpus $(REGRESS_CPUS) --seeds $(REGRESS_SEEDS) --out build/regress
 
 # Pre-layout timing with the hierarchy kept, worst arrival by endpoint family
 PRELAYOUT := $(BUILD)/prelayout
