@@ -1558,17 +1558,20 @@
     bit planned;
 
     // plan each bucket so that its first sweep read comes well after the station's write
+    // The search may take a whole turn, because buckets 448 to 511 hold the background stations, and it keeps
+    // each write 400 cycles from the others, so that a bucket found past the turn does not take another's slot.
     start = cyc;
     bucket = bucket_at(start + 1200);
     for (int i = 0; i < 10; i++) begin
       lead = -20 + 2 * i;
       planned = 0;
-      for (int tries = 0; tries < 80 && !planned; tries++) begin
+      for (int tries = 0; tries < 512 && !planned; tries++) begin
         bucket = (bucket + 1) % 512;
         if (!bucket_free(bucket)) continue;
         visit1 = visit_after(bucket, start + 1200 + 150 * i);
         achieved = ring_data_cycle(visit1 + 2 * SWEEP + lead);
         planned = achieved == visit1 + 2 * SWEEP + lead;
+        foreach (target[k]) if (achieved > target[k] - 400 && achieved < target[k] + 400) planned = 0;
       end
       if (!planned) begin
         fail($sformatf("bench plan: no bucket for swept-other-way trial %0d", i));
@@ -1795,7 +1798,7 @@
         j = (group < 2) ? 2 * k + group : (group - 2) * 14 + k;
         if (group >= 2 && (k == 14 || j >= 27)) continue;
         planned = 0;
-        for (int tries = 0; tries < 60 && !planned; tries++) begin
+        for (int tries = 0; tries < 150 && !planned; tries++) begin
           bucket = (bucket + 1) % 512;
           if (!bucket_free(bucket)) continue;
           visit1 = visit_after(bucket, group_learn + 3 * k + 12);
