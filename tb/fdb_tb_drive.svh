@@ -1398,6 +1398,17 @@
     else g_port = port;
   endfunction
 
+  // Find a test frame not yet accepted that names the key, as destination or source
+  function automatic bit frame_names(frame_t frame, key_t key);
+    return {frame.fid, frame.da} == key || {frame.fid, frame.sa} == key;
+  endfunction
+
+  function automatic bit frame_pending(key_t key);
+    if (presenting && !presented.background && frame_names(presented, key)) return 1;
+    foreach (frame_queue[i]) if (frame_names(frame_queue[i], key)) return 1;
+    return 0;
+  endfunction
+
   function automatic void guard_key(key_t key);
     g_key[key] = 1;
     g_bucket[0][hash_a(key)] = 1;

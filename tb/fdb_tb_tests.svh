@@ -2001,7 +2001,8 @@
           host_keys.push_back(key);
         end
         1: begin
-          key = old_keys[rnd() % old_keys.size()];
+          // pick a station with no probe waiting, since a probe accepted while the delete runs may find it or not
+          do key = old_keys[rnd() % old_keys.size()]; while (frame_pending(key));
           guard_key(key);
           guard_begin();
           h_delete(key, response);
@@ -2016,7 +2017,8 @@
         3: begin
           key = model.key_for(6'd2, rnd_range(0, 255), rnd_range(0, 255));
           bucket = hash_a(key);
-          if (!model.bucket_uncertain(0, bucket, cyc) && !g_bucket[0][bucket]) begin
+          if (!model.bucket_uncertain(0, bucket, cyc) && !g_bucket[0][bucket]
+              && !frame_pending(model.mt[0][bucket][5][53:0])) begin
             guard_key(key);
             guard_begin();
             h_write(0, bucket, 5, make_entry(key, 4'd2, 1'b0), response);
