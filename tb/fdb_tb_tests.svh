@@ -2612,7 +2612,9 @@
     step("case model-ring-reset-during-request: ring reset while the init walk holds an insert request");
     for (int trial = 0; trial < 12; trial++) begin
       key = {6'd6, rnd_mac()};
-      other = {6'd6, rnd_mac()};
+      // draw a next key that differs from the old one in every written word, so that each mixed key is new
+      do other = {6'd6, rnd_mac()};
+      while (other[15:0] == key[15:0] || other[31:16] == key[31:16] || other[47:32] == key[47:32]);
       core_reset(2);
       released = cyc;
       write_key(key);
