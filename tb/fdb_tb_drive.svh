@@ -889,8 +889,13 @@
           ring_dropped[current.ticket] = 1;
           if (current.header[7:0] == R_COMMAND || current.header[7:0] inside {[8'h04:8'h09], [8'h0C:8'h13]})
             locked_expected = 1;
-        end else if (current.apply) begin
-          command_apply();
+        end else begin
+          // note the command that a core reset would make the core run again
+          if (current.header == ring_header_of(NODE, 1'b1, R_COMMAND)) begin
+            flight_op = int'(current.data);
+            flight_entry = staged[R_ENTRY];
+          end
+          if (current.apply) command_apply();
         end
         phase = 2;
       end else if (ring_requests.size() > 0) begin
@@ -1010,8 +1015,6 @@
     command_written = 1;
     -> command_write_seen;
     command_apply_cycle = now;
-    flight_op = command_op;
-    flight_entry = staged[R_ENTRY];
     locked_expected = 0;
     command_expect = host_exp_none();
     if (!command_model) return;
