@@ -385,11 +385,15 @@ in the bench.
        requires. A frame from X on port 4 that was still presented across the reset is accepted just after the init walk
        and learned into way 0 of bucket 452 of table A (SEL in cycle 86,131). The repeated flush reaches bucket 452 in
        cycle 93,361 and clears X. The frame was accepted while the command ran, so either order is allowed, and the
-       design is correct. The bench does not model the repeated flush (its model is off for that command) and still
-       expects X on port 4
+       design is correct. The bench did not model the repeated flush (its model is off for that command) and still
+       expected X on port 4
      - Low
-     - None in the RTL. The bench should let frames accepted after such a core reset miss the stations that the repeated
-       command may clear
-     - Bench ``hazards`` with ``+seed=3`` fails. Seeds 2, 5, 11 and 13 of ``hazards``, and seeds 2, 3, 5, 11 and 13 of
-       ``host``, ``queue``, ``aging``, ``handshake`` and ``resets``, pass, as do the listed runs. A trace of X's bucket
-       shows the learn and the clear
+     - None in the RTL. The bench now opens a window at a core reset that falls while a FLUSH is in flight, and
+       closes it when STATUS shows the repeated command done. A station that a frame accepted in the window learns
+       or moves onto a port that the flush clears is held as possibly cleared, so that its lookups accept a hit on
+       its port or a miss. Every other station is compared as before, and each run reports how many stations it
+       accepted either way
+     - Bench ``hazards`` with ``+seed=3`` passes, with one station accepted either way. Seeds 1 to 200 of every run
+       pass in the seed regression (``make regress``). Seed 3 fails again with the window on port 5, and a copy of
+       the RTL whose repeated flush clears every port fails 18 of 20 seeds. Seed 3 is not among the listed runs,
+       since sign-off takes at most 12 runs. A trace of X's bucket shows the learn and the clear

@@ -12,6 +12,7 @@ carried-host-answer and carried-raw-write (run ``host``), crowded-queue (runs ``
 Commit d646b4e (first freeze)                 27                          17
 Commit 3cf0fc4, bench of the first freeze     23                          18
 Commit 3329317 (CI of that commit)            28                          18
+Commit b4b3da1 (bench of the seed fixes)      28                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the same CI run.
@@ -47,6 +48,10 @@ Mutant    Place and change                                        Reason it surv
                                                                   bench case reaches it. Open
 ========  ======================================================  ==============================================
 
-The hazards run with seed 3 (not one of the bench's runs) fails in deep-queue-reset on the frozen RTL of commit
-d646b4e and on commit 3cf0fc4 alike: the bench's model expects a station that the flush repeated after a core
-reset may clear (*FDB design review*, row S-8). The bench is not changed yet, and the run stays a listed miss.
+The hazards run with seed 3 (not one of the bench's runs) failed in deep-queue-reset on the frozen RTL of commit
+d646b4e and on commit 3cf0fc4 alike, because the bench's model expected a station that the flush repeated after a
+core reset may clear (*FDB design review*, row S-8). The model now accepts a station stored or cleared when a frame
+accepted while the repeated flush runs puts it on the flushed port, and no other. Seed 3 passes on the frozen RTL
+with one station so accepted. It is not a listed run, since sign-off takes at most 12 runs, and it runs with seeds
+1 to 20 of every run in ``make regress``. With that bench and the fixes of the seed regression (commit b4b3da1),
+the groups of ``make mutants`` give the same figures, coverage included, and the same four survivors.
