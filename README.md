@@ -87,8 +87,7 @@ Closed:
 - Hand-off views of both revisions (`make views`) and release 1.0.
 
 Open:
-- Four mutant survivors, two of them reachable only with a nearly full queue (`runs/mutants.rst`); the bench's
-  hazards run with seed 3 fails on a bench fault (row S-8 of the review).
+- Four mutant survivors, two of them reachable only with a nearly full queue (`runs/mutants.rst`).
 - A raw host write of a word whose key hashes to another bucket is treated as keyed for a few cycles (see the known
   limitations in `doc/interface.rst`).
 - Revision B's setup margin is thin: the ECO's own view (the flow's Liberty on the same extraction, about 0.1 ns
@@ -121,6 +120,7 @@ only.
 | Target | Does |
 |---|---|
 | `make bench` | `signoff run signoff/fdb.toml --only lock,design,bench` |
+| `make regress` | every bench run on seeds 1 to 20 (`REGRESS_SEEDS`), one simulation a core of `REGRESS_CPUS`, with the table in `build/regress/summary.txt`, outside CI (`runs/regress_seeds.rst`) |
 | `make place` | synthesis, floorplan, power grid and placement under `build/fdb/` |
 | `make signoff` | every stage to GDS, the ECO, the project's own scripts and `signoff run` for both revisions (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`); with `-j2` and `ECO_CPUS` apart from `FLOW_CPUS`, revision B's half runs beside revision A's sign-off |
 | `make signoff-a`, `make signoff-b` | one revision's half of `make signoff`: its own checks and its sign-off (B's with the ECO) |
