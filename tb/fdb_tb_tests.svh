@@ -34,6 +34,7 @@
   task automatic finish_run();
     bg_stop();
     drain();
+    report_end();
     $display("summary %s: %0d requests accepted, %0d results, %0d core resets, %0d errors", test_name,
              total_accepted, total_results, n_core_resets, n_errors + model.errors);
     $display("  %0d ring resets, %0d words ignored while the node was in reset", n_ring_resets, ring_ignored_words);
@@ -1557,17 +1558,20 @@
     bit planned;
 
     // plan each bucket so that its first sweep read comes well after the station's write
+    // The search may take a whole turn, because buckets 448 to 511 hold the background stations, and it keeps
+    // each write 400 cycles from the others, so that a bucket found past the turn does not take another's slot.
     start = cyc;
     bucket = bucket_at(start + 1200);
     for (int i = 0; i < 10; i++) begin
       lead = -20 + 2 * i;
       planned = 0;
-      for (int tries = 0; tries < 80 && !planned; tries++) begin
+      for (int tries = 0; tries < 512 && !planned; tries++) begin
         bucket = (bucket + 1) % 512;
         if (!bucket_free(bucket)) continue;
         visit1 = visit_after(bucket, start + 1200 + 150 * i);
         achieved = ring_data_cycle(visit1 + 2 * SWEEP + lead);
         planned = achieved == visit1 + 2 * SWEEP + lead;
+        foreach (target[k]) if (achieved > target[k] - 400 && achieved < target[k] + 400) planned = 0;
       end
       if (!planned) begin
         fail($sformatf("bench plan: no bucket for swept-other-way trial %0d", i));
@@ -1794,7 +1798,7 @@
         j = (group < 2) ? 2 * k + group : (group - 2) * 14 + k;
         if (group >= 2 && (k == 14 || j >= 27)) continue;
         planned = 0;
-        for (int tries = 0; tries < 60 && !planned; tries++) begin
+        for (int tries = 0; tries < 150 && !planned; tries++) begin
           bucket = (bucket + 1) % 512;
           if (!bucket_free(bucket)) continue;
           visit1 = visit_after(bucket, group_learn + 3 * k + 12);
@@ -1997,7 +2001,8 @@
           host_keys.push_back(key);
         end
         1: begin
-          key = old_keys[rnd() % old_keys.size()];
+          // pick a station with no probe waiting, since a probe accepted while the delete runs may find it or not
+          do key = old_keys[rnd() % old_keys.size()]; while (frame_pending(key));
           guard_key(key);
           guard_begin();
           h_delete(key, response);
@@ -2012,7 +2017,8 @@
         3: begin
           key = model.key_for(6'd2, rnd_range(0, 255), rnd_range(0, 255));
           bucket = hash_a(key);
-          if (!model.bucket_uncertain(0, bucket, cyc) && !g_bucket[0][bucket]) begin
+          if (!model.bucket_uncertain(0, bucket, cyc) && !g_bucket[0][bucket]
+              && !frame_pending(model.mt[0][bucket][5][53:0])) begin
             guard_key(key);
             guard_begin();
             h_write(0, bucket, 5, make_entry(key, 4'd2, 1'b0), response);
@@ -2606,7 +2612,9 @@
     step("case model-ring-reset-during-request: ring reset while the init walk holds an insert request");
     for (int trial = 0; trial < 12; trial++) begin
       key = {6'd6, rnd_mac()};
-      other = {6'd6, rnd_mac()};
+      // draw a next key that differs from the old one in every written word, so that each mixed key is new
+      do other = {6'd6, rnd_mac()};
+      while (other[15:0] == key[15:0] || other[31:16] == key[31:16] || other[47:32] == key[47:32]);
       core_reset(2);
       released = cyc;
       write_key(key);
