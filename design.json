@@ -31,7 +31,7 @@
     "data": ["tests/cases/hash_vectors.txt", "tests/cases/trace_seq.txt"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke", "+test=workload", "+test=vectors", "+test=hazards", "+test=host", "+test=aging", "+test=queue", "+test=credits", "+test=parity", "+test=resets", "+test=handshake", "+test=hazards +seed=7"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=vectors", "+test=hazards", "+test=host", "+test=aging", "+test=queue", "+test=credits", "+test=parity", "+test=resets", "+test=handshake", "+test=hazards +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fdb_model.py",

@@ -16,7 +16,7 @@ It ended with::
 
     REGRESS [220/220] handshake seed 20: PASS, 175835 cycles (1.1 s)
     220 of 220 simulations pass
-    REGRESS PASS, table in /var/cache/wt-bench-build/regress/summary.txt
+    REGRESS PASS, table in build/regress/summary.txt
 
 Seeds 21 to 200 ran on the same commit with the script itself, ending with "1980 of 1980 simulations pass"::
 
@@ -91,4 +91,4 @@ Not checked
 * ``handshake`` takes the same number of cycles with every seed, since its timing is fixed and the seed changes its
   keys only.
 * The raw writes of DR-6 in ``queue`` got the same guard as its deletes, although no seed failed on them.
-* The lock group of sign-off finds no lock beside this worktree and reports "not applicable".
+* The lock group of sign-off found no lock beside the checkout that ran it and reported "not applicable".
