@@ -533,6 +533,9 @@
     step("case crowded-queue: deletes and raw writes against a station's moves with the pending queue nearly full");
     crowded_queue_case(64, 16);
 
+    step("case rotation-write: raw writes over a station's way at each step of the rotation of its moves in a full queue");
+    rotation_write_case(32);
+
     bg_mode = 0;
     audit(pool);
     h_settings(10'h3FF, 1'b1, DEFAULT_PERIOD, response);
@@ -766,6 +769,102 @@
     if (copies != 1) fail($sformatf("crowded queue: station stored %0d times", copies));
 
     // clear the stations, whose moves the model did not follow, with a core reset
+    core_reset(2);
+    wait_init();
+  endtask
+
+  // Raw writes of an empty word over a station's way while the station's own frames keep the pending queue at
+  // its limit. Every frame moves the station and takes a new entry, and the entries are taken in a fixed
+  // rotation. The first frame after a write learns the station again into the other table, because the write
+  // still holds its way, so the writes alternate between way 0 of the two buckets. Each data word follows the
+  // last by 170 to 245 cycles in steps of a ring cycle, so that the station's youngest entry at the write takes
+  // each place of the rotation, the highest entries of a full queue among them.
+  task automatic rotation_write_case(int writes);
+    response_t response;
+    host_request_t request;
+    key_t station;
+    word_t word;
+    logic [15:0] learns_before;
+    logic [15:0] moves_before;
+    int learns;
+    int moves;
+    int b;
+    int copies;
+    longint start;
+    longint last;
+
+    bg_stop();
+    drain(4);
+    station = model.key_for(6'd13, spare_bucket(), spare_bucket());
+    void'(learn(station, 4'd1));
+    drain(30);
+    crowd_keys[0] = station;
+    crowd_ports = '{4'd1, 4'd5};
+    crowd_sent = 0;
+    crowd_first_only = 1;
+    crowd_loose = 1;
+    h_settings(10'h3FF, 1'b0, DEFAULT_PERIOD, response);
+    h_plain(OP_COUNTERS, response);
+    learns_before = response.data[15:0];
+    moves_before = response.data[31:16];
+    start = cyc;
+    crowd_on = 1;
+    fork
+      crowd_frames();
+      begin
+        // fill the queue
+        h_flush(4'd9, 1'b0, response);
+        $display("  flush done after %0d cycles, %0d frames", cyc - start, crowd_sent);
+
+        // write the station's way back to back, alternating between the tables
+        last = 0;
+        for (int i = 0; i < writes; i++) begin
+          request = host_request(OP_WRITE);
+          request.table_id = i % 2;
+          request.bucket = (i % 2 == 0) ? hash_a(station) : hash_b(station);
+          request.way = 0;
+          request.data = '0;
+          request.use_model = 0;
+          if (last > 0) request.target = last + 170 + 5 * (i % 16);
+          host_run(request, response);
+          last = response.apply_cycle;
+        end
+        crowd_on = 0;
+      end
+    join
+    drain(30);
+    crowd_loose = 0;
+
+    // check that each write learns the station once and that every other frame moves it
+    h_plain(OP_COUNTERS, response);
+    learns = int'(16'(response.data[15:0] - learns_before));
+    moves = int'(16'(response.data[31:16] - moves_before));
+    $display("  %0d frames in %0d cycles around %0d raw writes: %0d learns, %0d moves", crowd_sent, cyc - start,
+             writes, learns, moves);
+    if (learns != writes)
+      fail($sformatf("rotation write: %0d learns after %0d raw writes of the station's way", learns, writes));
+    if (learns + moves != crowd_sent)
+      fail($sformatf("rotation write: %0d learns and %0d moves from %0d frames", learns, moves, crowd_sent));
+
+    // check that the station is stored once, in way 0 of the table the last write left it in
+    copies = 0;
+    for (int table_id = 0; table_id < 2; table_id++) begin
+      b = (table_id == 0) ? hash_a(station) : hash_b(station);
+      for (int way = 0; way < 6; way++) begin
+        read_way(table_id, b, way, word);
+        if (is_live(word) && word[53:0] == station) begin
+          copies++;
+          if (table_id != writes % 2 || way != 0)
+            fail($sformatf("rotation write: station in way %0d/%0d/%0d, way 0 of table %0d expected", table_id, b, way,
+                           writes % 2));
+        end else if (word !== '0) begin
+          fail($sformatf("rotation write: way %0d/%0d/%0d holds %h", table_id, b, way, word));
+        end
+      end
+    end
+    if (copies != 1) fail($sformatf("rotation write: station stored %0d times", copies));
+
+    // clear the station, whose moves the model did not follow, with a core reset
     core_reset(2);
     wait_init();
   endtask
