@@ -778,11 +778,11 @@
   // rotation. The first frame after a write learns the station again into the other table, because the write
   // still holds its way, so the writes alternate between way 0 of the two buckets. Each data word follows the
   // last by 170 to 245 cycles in steps of a ring cycle, so that the station's youngest entry at the write takes
-  // each place of the rotation, the highest entries of a full queue among them.
-  task automatic rotation_write_case(int writes);
+  // each place of the rotation, the highest entries of a full queue among them. A flush of an unused port fills
+  // the queue first, unless expiries already take write slots.
+  task automatic rotation_writes(string name, key_t station, int writes, bit fill);
     response_t response;
     host_request_t request;
-    key_t station;
     word_t word;
     logic [15:0] learns_before;
     logic [15:0] moves_before;
@@ -793,17 +793,11 @@
     longint start;
     longint last;
 
-    bg_stop();
-    drain(4);
-    station = model.key_for(6'd13, spare_bucket(), spare_bucket());
-    void'(learn(station, 4'd1));
-    drain(30);
     crowd_keys[0] = station;
     crowd_ports = '{4'd1, 4'd5};
     crowd_sent = 0;
     crowd_first_only = 1;
     crowd_loose = 1;
-    h_settings(10'h3FF, 1'b0, DEFAULT_PERIOD, response);
     h_plain(OP_COUNTERS, response);
     learns_before = response.data[15:0];
     moves_before = response.data[31:16];
@@ -813,8 +807,12 @@
       crowd_frames();
       begin
         // fill the queue
-        h_flush(4'd9, 1'b0, response);
-        $display("  flush done after %0d cycles, %0d frames", cyc - start, crowd_sent);
+        if (fill) begin
+          h_flush(4'd9, 1'b0, response);
+          $display("  flush done after %0d cycles, %0d frames", cyc - start, crowd_sent);
+        end else begin
+          core_cycles(300);
+        end
 
         // write the station's way back to back, alternating between the tables
         last = 0;
@@ -842,9 +840,9 @@
     $display("  %0d frames in %0d cycles around %0d raw writes: %0d learns, %0d moves", crowd_sent, cyc - start,
              writes, learns, moves);
     if (learns != writes)
-      fail($sformatf("rotation write: %0d learns after %0d raw writes of the station's way", learns, writes));
+      fail($sformatf("%s: %0d learns after %0d raw writes of the station's way", name, learns, writes));
     if (learns + moves != crowd_sent)
-      fail($sformatf("rotation write: %0d learns and %0d moves from %0d frames", learns, moves, crowd_sent));
+      fail($sformatf("%s: %0d learns and %0d moves from %0d frames", name, learns, moves, crowd_sent));
 
     // check that the station is stored once, in way 0 of the table the last write left it in
     copies = 0;
@@ -855,18 +853,31 @@
         if (is_live(word) && word[53:0] == station) begin
           copies++;
           if (table_id != writes % 2 || way != 0)
-            fail($sformatf("rotation write: station in way %0d/%0d/%0d, way 0 of table %0d expected", table_id, b, way,
+            fail($sformatf("%s: station in way %0d/%0d/%0d, way 0 of table %0d expected", name, table_id, b, way,
                            writes % 2));
         end else if (word !== '0) begin
-          fail($sformatf("rotation write: way %0d/%0d/%0d holds %h", table_id, b, way, word));
+          fail($sformatf("%s: way %0d/%0d/%0d holds %h", name, table_id, b, way, word));
         end
       end
     end
-    if (copies != 1) fail($sformatf("rotation write: station stored %0d times", copies));
+    if (copies != 1) fail($sformatf("%s: station stored %0d times", name, copies));
 
     // clear the station, whose moves the model did not follow, with a core reset
     core_reset(2);
     wait_init();
+  endtask
+
+  task automatic rotation_write_case(int writes);
+    response_t response;
+    key_t station;
+
+    bg_stop();
+    drain(4);
+    station = model.key_for(6'd13, spare_bucket(), spare_bucket());
+    void'(learn(station, 4'd1));
+    drain(30);
+    h_settings(10'h3FF, 1'b0, DEFAULT_PERIOD, response);
+    rotation_writes("rotation write", station, writes, 1'b1);
   endtask
 
   // Host commands racing traffic (DR-4, review cases 2 and 4, DR-8)
@@ -2141,6 +2152,43 @@
     audit(old_keys[0:199]);
     h_counters_check();
     for (int i = 0; i < 4; i++) check_bucket(rnd_range(0, 1), rnd_range(256, 511));
+
+    step("case expiry-write: raw writes over a station's way in each table while every sweep step expires two ways");
+    expiry_write_case(16);
+  endtask
+
+  // The raw writes of case rotation-write while the sweep expires a station in each table at every step. Two
+  // stations learned into each bucket index but the station's own, one in each table, expire in the third sweep
+  // at period 8, so that the expiries take write slots and entries at the top of the queue as the writes run.
+  task automatic expiry_write_case(int writes);
+    response_t response;
+    key_t station;
+    int bucket_a;
+    int bucket_b;
+    longint aging_on;
+
+    core_reset(2);
+    wait_init();
+    bucket_a = rnd_range(0, 255);
+    bucket_b = rnd_range(256, 511);
+    station = model.key_for(6'd13, bucket_a, bucket_b);
+
+    // learn the expiring stations, the first of each pair into table A and the second into table B
+    for (int i = 0; i < 512; i++) begin
+      if (i == bucket_a || i == bucket_b) continue;
+      for (int k = 0; k < 2; k++) void'(learn(model.key_for(6'd14, i, i), 4'(2 + k)));
+    end
+    drain(4);
+    void'(learn(station, 4'd1));
+    drain(30);
+    h_settings(10'h3FF, 1'b1, 8, response);
+    model.ag_hi = response.done_cycle;
+    aging_on = response.apply_cycle;
+    $display("  %0d stations learned, aging at period 8 from cycle %0d", 2 * 510, aging_on);
+
+    // run the writes through the sweep that expires them
+    wait_cycle(aging_on + 2 * 512 * 8);
+    rotation_writes("expiry write", station, writes, 1'b0);
   endtask
 
   // Credit stalls and one credit fewer
