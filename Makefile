@@ -25,7 +25,7 @@ OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
 .PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
-  bench mutants prelayout ci model clean FORCE
+  bench mutants formal-mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -362,6 +362,12 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+
+# Formal runs on the pending queue's surviving mutants, outside CI (formal/)
+# A miter of the unit against each mutant, and an induction with a check from reset for mutant 16. A stuck
+# mutant that a short trace reaches is the bad input of both, and the target fails unless they find it.
+formal-mutants:
+	PIN="$(PIN)" formal/mutants.sh build/formal
 
 # Pre-layout timing with the hierarchy kept, worst arrival by endpoint family
 PRELAYOUT := $(BUILD)/prelayout
