@@ -4,7 +4,9 @@ Mutants on the RTL of commit 3cf0fc4
 The SEL-stage change of commit 3cf0fc4 moved the mutant draw onto new logic, and ``make mutants`` caught 23 of 30
 mutants over all modules, under the bar of 26. Four bench cases written from the *FDB interface* followed:
 carried-host-answer and carried-raw-write (run ``host``), crowded-queue (runs ``hazards``) and swept-other-way
-(run ``aging``). They check only ports, registers and the reference model.
+(run ``aging``). They check only ports, registers and the reference model. Two more cases for the survivors that
+need a full queue followed, rotation-write (runs ``hazards``) and expiry-write (run ``queue``). The first catches
+mutant 20.
 
 ============================================  ==========================  ==========================
 ``make mutants``                              All modules (bar 26 of 30)  Control logic (bar 14 of 20)
@@ -12,39 +14,49 @@ carried-host-answer and carried-raw-write (run ``host``), crowded-queue (runs ``
 Commit d646b4e (first freeze)                 27                          17
 Commit 3cf0fc4, bench of the first freeze     23                          18
 Commit 3329317 (CI of that commit)            28                          18
+Commit e328294 (run signoff-mutants)          29                          18
 ============================================  ==========================  ==========================
 
-Line coverage 99.65% and branch coverage 98.59% in the same CI run.
+Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
+98.594%) in run signoff-mutants. That run is ``signoff run signoff/fdb.toml --only
+lock,design,bench,coverage,mutants --out build/signoff-mutants``, as ``make mutants`` runs it, on the bench of
+commit e328294. The lock check was not applicable there, because no lock folder stands beside the worktree.
+The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``.
 
 Survivors
 ---------
 
 ========  ======================================================  ==============================================
-Mutant    Place and change                                        Reason it survives
+Mutant    Place and change                                        Verdict and reason
 ========  ======================================================  ==============================================
-16        ``rtl/fdb_pending.sv:953``, ``u_pending.freed_part_q``   The core reset is held for at least two
-          never reset                                             ``clk_core`` edges by its synchronizer, and every
-                                                                  entry's retire state is 0 while it is low, so
-                                                                  the register loads 0 at the first edge. It can
-                                                                  differ only with ``scan_mode`` high and a reset
-                                                                  pulse with no clock edge, which the
-                                                                  specification leaves undefined. Argued, not
-                                                                  proved (sign-off's proof stopped undecided)
-20        ``rtl/fdb_pending.sv:486``, ``key_hit[14]`` inverted     Reachable. Entry 14 must hold the station's
-          in the logic of ``other_q``                             youngest entry when a raw write is taken, with
-                                                                  15 source entries live. Bench trials with up to
-                                                                  48 raw writes under a full queue filled entries
-                                                                  0 to 13 only. Open
-94        ``rtl/fdb_pending.sv:869``, ``apply_load[1]`` stuck at   The wrong static bit is written only when a raw
-          1 in the logic of ``g_entry[1].static_q``               write takes entry 1's answer away, and the
-                                                                  present bit is cleared in the same step, so the
-                                                                  static bit is never read as an answer. Argued,
-                                                                  not proved
-108       ``rtl/fdb_pending.sv:835``, ``g_entry[18].place_b_q``    Reachable. Entry 18 holds a frame's entry only
-          stuck at 0                                              while sweep or host entries occupy lower
-                                                                  entries, so it needs heavy aging, a full queue
-                                                                  and a raw write in table B together. No short
-                                                                  bench case reaches it. Open
+16        ``rtl/fdb_pending.sv:953``, ``u_pending.freed_part_q``   Survives in sign-off's count, whose own proof
+          never reset                                             stopped undecided. Proved at the ports of
+                                                                  ``fdb_pending`` by ``make formal-mutants``: an
+                                                                  induction over every matched point and a check
+                                                                  of the first 8 cycles from the reset. The
+                                                                  register loads 0 at the first edge of a reset
+                                                                  held for two edges
+20        ``rtl/fdb_pending.sv:486``, ``key_hit[14]`` inverted     Caught by case rotation-write (runs
+          in the logic of ``other_q``                             ``hazards`` and ``hazards +seed=7``), which
+                                                                  counts 28 learns for 32 raw writes
+94        ``rtl/fdb_pending.sv:869``, ``apply_load[1]`` stuck at   Survives. The wrong static bit is written only
+          1 in the logic of ``g_entry[1].static_q``               when a raw write takes entry 1's answer away,
+                                                                  and the present bit is cleared in the same
+                                                                  step, so the static bit is never read as an
+                                                                  answer. A write that entry 1 still holds puts
+                                                                  the bit into the way that the raw write then
+                                                                  overwrites, and every lookup of that way in
+                                                                  between counts as a miss. Argued, not proved:
+                                                                  the unit's own outputs differ, so only a proof
+                                                                  at the top's ports could settle it
+108       ``rtl/fdb_pending.sv:835``, ``g_entry[18].place_b_q``    Survives. No frame's entry rises above entry 15
+          stuck at 0                                              in any run. The intake holds at most 16 entries
+                                                                  with its reservations, so at least three of the
+                                                                  18 lower entries must hold host or expiry
+                                                                  entries, and an expiry takes the highest free
+                                                                  entry. Case expiry-write (run ``queue``) tried
+                                                                  it with two expiries at every sweep step and
+                                                                  reached entry 12. Open
 ========  ======================================================  ==============================================
 
 The hazards run with seed 3 (not one of the bench's runs) fails in deep-queue-reset on the frozen RTL of commit
