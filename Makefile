@@ -25,7 +25,7 @@ OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
 .PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
-  bench mutants regress prelayout ci model clean FORCE
+  bench mutants regress formal-mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -383,6 +383,12 @@ REGRESS_CPUS  ?= 0-3
 REGRESS_SEEDS ?= 1-20
 regress:
 	python3 scripts/regress.py --cpus $(REGRESS_CPUS) --seeds $(REGRESS_SEEDS) --out build/regress
+
+# Formal runs on the pending queue's surviving mutants, outside CI (formal/)
+# A miter of the unit against each mutant, and an induction with a check from reset for mutant 16. A stuck
+# mutant that a short trace reaches is the bad input of both, and the target fails unless they find it.
+formal-mutants:
+	PIN="$(PIN)" formal/mutants.sh build/formal
 
 # Pre-layout timing with the hierarchy kept, worst arrival by endpoint family
 PRELAYOUT := $(BUILD)/prelayout
