@@ -29,7 +29,7 @@ Plan review
      - High
      - A released entry keeps its answer and mirrors the pending write it came from until that write issues. An
        entry stops matching when its write issues and is freed four cycles later
-     - Bench ``hazards`` (also with seed 7), case DR-1. Murphi ``pipeline_traffic`` and
+     - Bench ``hazards`` (also with seed 3), case DR-1. Murphi ``pipeline_traffic`` and
        ``pipeline_host_three_frames``
    * - DR-2
      - New stations X, Y and Z in three consecutive frames, all in one bucket of table A. Z carries only Y's
@@ -37,7 +37,7 @@ Plan review
      - High
      - A learn removes every way targeted by a write in its bucket-match vectors, in both tables, before it
        chooses the emptier bucket
-     - Bench ``hazards`` (also with seed 7), case DR-2. Murphi ``pipeline_traffic``
+     - Bench ``hazards`` (also with seed 3), case DR-2. Murphi ``pipeline_traffic``
    * - DR-3
      - X has age 11. The sweep forms an expiry for X's way while X's source lookup is already past HSH, and the
        expiry takes the next W slot before that lookup reaches SEL. X is deleted right after it sent a frame

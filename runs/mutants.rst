@@ -16,13 +16,16 @@ Commit 3cf0fc4, bench of the first freeze     23                          18
 Commit 3329317 (CI of that commit)            28                          18
 Commit b4b3da1 (bench of the seed fixes)      28                          18
 Commit e328294 (run signoff-mutants)          29                          18
+Commit 30a994a, hazards seed 3 for seed 7     29                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
 98.594%) in run signoff-mutants. That run is ``signoff run signoff/fdb.toml --only
 lock,design,bench,coverage,mutants --out build/signoff-mutants``, as ``make mutants`` runs it, on the bench of
-commit e328294. The lock check was not applicable there, because no lock folder stands beside the worktree.
-The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``.
+commit e328294. The lock check was not applicable there, because no lock folder stood beside the checkout that ran it.
+The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``. The same command on commit 30a994a,
+whose bench runs hazards with seed 3 in place of seed 7 (run mutants-b1, with the lock compared), gave 29 and 18
+with the same coverage and the same three survivors, mutant 20 caught by run ``hazards``.
 
 Survivors
 ---------
@@ -37,9 +40,10 @@ Mutant    Place and change                                        Verdict and re
                                                                   of the first 8 cycles from the reset. The
                                                                   register loads 0 at the first edge of a reset
                                                                   held for two edges
-20        ``rtl/fdb_pending.sv:486``, ``key_hit[14]`` inverted     Caught by case rotation-write (runs
-          in the logic of ``other_q``                             ``hazards`` and ``hazards +seed=7``), which
-                                                                  counts 28 learns for 32 raw writes
+20        ``rtl/fdb_pending.sv:486``, ``key_hit[14]`` inverted     Caught by case rotation-write in run
+          in the logic of ``other_q``                             ``hazards`` (and in ``hazards +seed=7`` while
+                                                                  that was a run), which counts 28 learns for
+                                                                  32 raw writes
 94        ``rtl/fdb_pending.sv:869``, ``apply_load[1]`` stuck at   Survives. The wrong static bit is written only
           1 in the logic of ``g_entry[1].static_q``               when a raw write takes entry 1's answer away,
                                                                   and the present bit is cleared in the same

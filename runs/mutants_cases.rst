@@ -88,7 +88,7 @@ Branch coverage            98.59%                  98.594%
 =========================  ======================  ======================
 
 Mutant 20 is recorded as caught by run ``hazards +seed=7``. The lock check had nothing to compare, because no lock
-folder stands beside this worktree.
+folder stood beside the checkout that ran it.
 
 Formal runs
 -----------
