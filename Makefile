@@ -24,7 +24,7 @@ PIN       = taskset -c $(CPUS)
 OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density excerpts eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants regress formal-mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -269,6 +269,12 @@ density:
 	  > $(BUILD)/density/density.txt; status=$$?; cat $(BUILD)/density/density.txt; exit $$status
 	$(PIN) $(PYTHON) scripts/density.py $(ECO_FINAL).gds $(DESIGN) $(ECO_BUILD)/density $(DENSITY_THREADS) \
 	  > $(ECO_BUILD)/density/density.txt; status=$$?; cat $(ECO_BUILD)/density/density.txt; exit $$status
+
+# Excerpts of both revisions' sign-off timing reports into runs/timing_excerpts.rst, after make signoff
+EXCERPTS_RUN ?= $(notdir $(abspath $(BUILD)/..))
+excerpts:
+	python3 scripts/timing_excerpts.py --run $(EXCERPTS_RUN) --out runs/timing_excerpts.rst \
+	  --rev A $(BUILD)/signoff 1.2 $(FUNC_SDC) --rev B $(ECO_BUILD)/signoff 0.8 $(REVB_FUNC_SDC)
 
 # Revision B ECO on revision A's final database
 # The stage reads $(BUILD)/finish without building it, so that it can start from a finished build of another
