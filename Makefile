@@ -24,7 +24,7 @@ PIN       = taskset -c $(CPUS)
 OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density excerpts eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density density-a density-b excerpts eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants regress formal-mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -263,10 +263,14 @@ md5:
 
 # Metal density of both revisions' GDS by the kit's density deck, a measurement outside sign-off
 DENSITY_THREADS ?= 4
-density:
-	@mkdir -p $(BUILD)/density $(ECO_BUILD)/density
+# Each revision takes about an hour; density-a can run while the ECO does.
+density: density-a density-b
+density-a:
+	@mkdir -p $(BUILD)/density
 	$(PIN) $(PYTHON) scripts/density.py $(FINAL).gds $(DESIGN) $(BUILD)/density $(DENSITY_THREADS) \
 	  > $(BUILD)/density/density.txt; status=$$?; cat $(BUILD)/density/density.txt; exit $$status
+density-b:
+	@mkdir -p $(ECO_BUILD)/density
 	$(PIN) $(PYTHON) scripts/density.py $(ECO_FINAL).gds $(DESIGN) $(ECO_BUILD)/density $(DENSITY_THREADS) \
 	  > $(ECO_BUILD)/density/density.txt; status=$$?; cat $(ECO_BUILD)/density/density.txt; exit $$status
 

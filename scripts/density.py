@@ -10,9 +10,9 @@ import xml.etree.ElementTree as ElementTree
 
 # Usage: density.py GDS TOP_CELL OUT_DIR THREADS
 # The kit's runner takes the deck in density mode twice. The first run keeps the kit's rule values and gives the
-# markers that count. The second sets each minimum to 100% and each maximum to 0%, so that the deck reports every
-# window and every layer's global density with its ratio, and gives the figures. This script only reads the two
-# reports.
+# markers that count. The second sets each minimum to 100% and each global maximum to 0%, so that the deck reports
+# every window and every layer's global density with its ratio, and gives the figures. The window maximum keeps the
+# kit's value there, since each reported window takes minutes. This script only reads the two reports.
 if len(sys.argv) != 5:
     sys.exit("usage: density.py GDS TOP_CELL OUT_DIR THREADS")
 gds, top_cell, out_dir, threads = sys.argv[1:]
@@ -24,8 +24,7 @@ METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GLOBAL_RULES = {name: ("M%d.j" % number, "M%d.k" % number) for number, name in enumerate(METALS, 1)}
 GLOBAL_RULES["TopMetal1"] = ("TM1.c", "TM1.d")
 WINDOW_RULES = {name: ("M%dFil.h" % number, "M%dFil.k" % number) for number, name in enumerate(METALS, 1)}
-MEASURE_VALUES = {"M1_j": 1.0, "M1_k": 0.0, "Mn_j": 1.0, "Mn_k": 0.0, "MFil_h": 1.0, "MFil_k": 0.0,
-                  "TM1_c": 1.0, "TM1_d": 0.0}
+MEASURE_VALUES = {"M1_j": 1.0, "M1_k": 0.0, "Mn_j": 1.0, "Mn_k": 0.0, "MFil_h": 1.0, "TM1_c": 1.0, "TM1_d": 0.0}
 
 
 def run_deck(name, rules):
