@@ -127,6 +127,10 @@ only.
 | `make views` | hand-off views of both revisions: GDS, LEF, Liberty at slow, typ and fast, netlist, SPEF of each corner, SDC of each mode |
 | `make eco` | revision B's ECO on `$(BUILD)/finish/fdb_final.odb` into `$(ECO_BUILD)/eco/` (default `build/fdb_revb`) |
 | `make own-checks-revb` | the project's own checks on revision B's layout, with the share of cells that the ECO moved |
+| `make md5` | the MD5 sum of every stage's output and of both revisions' GDS, netlist and SPEF (`scripts/stage_md5.sh`), into `build/fdb/md5.txt` |
+| `make density`, `make density-a`, `make density-b` | metal density of each revision's GDS by the kit's density deck in its runner's density mode (`scripts/density.py`), a measurement outside sign-off, about an hour a revision |
+| `make excerpts` | after `make signoff`: the worst endpoints, the worst setup path and the highest slews of both revisions from the sign-off reports, into `runs/timing_excerpts.rst` |
+| `make formal-mutants` | the formal runs on the pending queue's surviving mutants (`formal/`, `runs/mutants_cases.rst`) |
 | `make prelayout` | hierarchical synthesis and timing before layout, by path family |
 | `make model` | Python model self-test, vectors check and the Murphi models |
 
