@@ -39,6 +39,44 @@ Every stage before it, the route stage with its three global routes, its repairs
 route on 8 threads among them, gave the same bytes on both machines, although the route stage took 7,153 s there
 and 4,078 s here.
 
+The ECO of revision B on that database (``make eco``, 4,656 s) took the steps of ECO run eco-a10 in the release's
+closing run: 527 cells and 1,083 nets in round 1, 91 and 185 in round 2, 25 and 52 in round 3. Sign-off's timing
+of it (``signoff run signoff/fdb_revb.toml --only timing``) gives setup +0.09264 ns and hold +0.057295 ns, the
+release's +0.093 and +0.057 ns. ``scripts/stage_md5.sh`` on the rebuild gives::
+
+    MD5 7d49452f7cf94bb397be2ff979bc717e synth build/fdb/synth/fdb_synth.v
+    MD5 cfd2db062abca60ee3699d87e20c9312 floorplan build/fdb/floorplan/fdb_floorplan.odb
+    MD5 8ca61832d99cb6f0fce51b741aa2465b pdn build/fdb/pdn/fdb_pdn.odb
+    MD5 fd4c59933a16a2d0a56e665e6bfd0e88 place build/fdb/place/fdb_global.odb
+    MD5 6c55abbcdc53fcd9f8b902bd832c965f place build/fdb/place/fdb_placed.odb
+    MD5 166f1bfcf72247f980f386a1e6b2e90f scan build/fdb/scan/fdb_scan.odb
+    MD5 36fe86bb95ce241a233061b82f3da386 cts build/fdb/cts/fdb_cts.odb
+    MD5 e94ac4882f0641983d554a3cfa683654 route build/fdb/route/fdb_groute.odb
+    MD5 740839cdb12c5253de6ad09a6b952fc6 route build/fdb/route/fdb_groute_repaired.odb
+    MD5 3b9cfc5ebf9de52314d6fbfb03157658 route build/fdb/route/fdb_route.odb
+    MD5 9bdc9f88ea23d1107eb12bdd6706b20a fix build/fdb/fix/fdb_fix.odb
+    MD5 9bdc9f88ea23d1107eb12bdd6706b20a finish build/fdb/finish/fdb_final.odb
+    MD5 5754c9b0096dc883c62485167042e9e2 finish build/fdb/finish/fdb_final.gds
+    MD5 8fcb275cb1d0a1fe86b1f3b03e679929 finish build/fdb/finish/fdb_final.v
+    MD5 b06d9061c92c1eef804ca4b84c6df207 finish build/fdb/finish/fdb_final.spef
+    MD5 7c8e8218b7647c91c7e26a8d755cbbed finish build/fdb/finish/fdb_final.spef (without *DATE)
+    MD5 7d45ca75fa23bc41bc5e97ecaee57de4 finish build/fdb/finish/fdb_final_slow.spef
+    MD5 12870df1aaf2f0b316446095316f3e42 finish build/fdb/finish/fdb_final_slow.spef (without *DATE)
+    MD5 b8c446ffc317203d455a2d6a98a5d465 finish build/fdb/finish/fdb_final_fast.spef
+    MD5 54b6cb4efa1a8b5dc8edfcda51d84170 finish build/fdb/finish/fdb_final_fast.spef (without *DATE)
+    MD5 57d736a09e78c18c896564c817aba614 eco build/fdb_revb/eco/fdb_revb_final.odb
+    MD5 63201745cbe6ed039d8cb3fddee48188 eco build/fdb_revb/eco/fdb_revb_final.gds
+    MD5 19f9bd8970e26fcb7a1a0cd525b0a56c eco build/fdb_revb/eco/fdb_revb_final.v
+    MD5 37f45411f3b67efa3d4aec5ed0261427 eco build/fdb_revb/eco/fdb_revb_final.spef
+    MD5 b85ec8769416a5bd33bf319db74c8653 eco build/fdb_revb/eco/fdb_revb_final.spef (without *DATE)
+    MD5 9f3c0e2d29a39f1410b5fdbe33dd209f eco build/fdb_revb/eco/fdb_revb_final_slow.spef
+    MD5 83e9507dfc141223cb526d3a55599eb4 eco build/fdb_revb/eco/fdb_revb_final_slow.spef (without *DATE)
+    MD5 2bcae5776905c13266ef513088f8424c eco build/fdb_revb/eco/fdb_revb_final_fast.spef
+    MD5 77b957678ff8103456f60b100a9dcf7b eco build/fdb_revb/eco/fdb_revb_final_fast.spef (without *DATE)
+    MD5 PASS
+
+The GDS sums carry the dates that the stream wrote at the time (see below), so they identify this build only.
+
 Cause
 -----
 
@@ -54,13 +92,28 @@ run:
   set, another load and another run time.
 - The extraction of the routed layout, the fix stage's first step, gives the same SPEF here in every run (without
   its ``*DATE`` line), and the same with glibc told to use none of FMA, AVX2 and AVX-512
-  (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA,-AVX2,-AVX512F``, which selects other code paths in the maths library).
+  (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA,-AVX2,-AVX512F``, which makes the maths library take its baseline code
+  paths).
 
-What is left is the host: the same binaries and inputs gave another result on another machine. The fix stage is the
-first that times the layout on extracted parasitics and repairs by slack, where a difference in the last bit of a
-delay can choose another cell or another buffer place, and the counts of its rounds then stay the same while the
-cells differ. Without that machine's logs, the step where the two first part cannot be found from here, and the
-flow cannot make two hosts agree. The flow repeats exactly on one machine, which the two runs above show.
+A third run of the fix stage (rebuild-r10-nofma), from the same copy on cores 8 to 14, had glibc use none of FMA,
+AVX2 and AVX-512 for the whole stage. Its log matches rebuild-r10's line for line through the repair, slew and
+sizing rounds, with the same counts, up to the incremental global route after the sizing round, whose guides then
+differ::
+
+    rebuild-r10        [INFO DRT-0157] Number of guides:     416697
+    rebuild-r10-nofma  [INFO DRT-0157] Number of guides:     416692
+
+It wrote another database, ``de8e12941be581e9e574f1c8722d7cc7``, with -0.04 ns in the flow's view against
+-0.06 ns, and again the same counts in every round, as the other machine's rebuild showed. The fix stage therefore
+follows the arithmetic paths that the host's processor offers the libraries: the same binaries and inputs give
+another result when the maths library takes other code paths. That setting did not give the other machine's
+database either, so which path that machine took is not known here, and without its logs or its processor's
+features the step where the two first part cannot be found.
+
+The flow is left as it is. Telling glibc to use only the baseline paths would make hosts agree only where they
+differ in what glibc dispatches on, which the run above does not show for the other machine, and it would change
+the layout of both revisions away from release 1.0's. The flow repeats exactly on one machine, which the first two
+runs show, and a release is identified by the MD5 sums of its own build.
 
 What a rebuild reproduces
 -------------------------

@@ -66,3 +66,14 @@ signoff-a3,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a3.rst,closing run
 views-a3,views,,,,,,,,,signoff_a3.rst,make views on signoff-a3's build at 64b7d71: both revisions' GDS LEF Liberty netlist SPEF SDC
 release-a,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a3.rst,signoff run fdb --release on signoff-a3's build at 64b7d71: SIGNOFF PASS fdb 30 passed
 release-b,signoff,0.093,,0.057,,0,880635,52.69,49782,signoff_a3.rst,signoff run fdb_revb --release on signoff-a3's build at 64b7d71: SIGNOFF PASS fdb_revb 31 passed
+regress-b1,bench,,,,,,,,,regress_seeds.rst,make regress on commit b4b3da1: seeds 1 to 20 of all 11 runs 220 of 220 pass and seeds 21 to 200 1980 of 1980; before the bench fixes 213 of 220 (hazards 3 9 14 20 and aging 3 6 12)
+mutants-b0,bench,,,,,,,,,mutants_cases.rst,signoff --only lock design bench coverage mutants on commit e328294 (case rotation-write): 29 of 30 and 18 of 20; survivors 16 94 108
+mutants-b1,bench,,,,,,,,,mutants.rst,the same on commit 30a994a with hazards seed 3 in place of seed 7: 29 of 30 and 18 of 20; mutant 20 caught by run hazards; coverage 99.651% and 98.594%
+formal-m1,bench,,,,,,,,,mutants_cases.rst,make formal-mutants: mutant 16 proved at the pending unit's ports (induction and an 8-cycle check from reset); mutant 94 differs at the unit's outputs (step 2) so not proved; bad input learn_ready stuck found at step 4
+rebuild-r10,fix,-0.06,-0.06,0.00,,0,,,,rebuild_r10.rst,clean clone of 0fecb74 make finish on cores 0 to 7: every stage through route byte for byte as the other machine's rebuild; fix database 9bdc9f88 (other machine 68242ad3); route 4078 s fix 3847 s; figures in the flow's view
+rebuild-r10-timing,signoff,0.050,,0.049,,,,,,rebuild_r10.rst,signoff run fdb --only timing on rebuild-r10: 8 groups pass; setup +0.050362 hold +0.048741 as release 1.0
+rebuild-r10-eco,eco,,,,,0,,,,rebuild_r10.rst,make eco on rebuild-r10: rounds 527/1083 91/185 25/52 as eco-a10; 4656 s
+rebuild-r10-revb-timing,signoff,0.093,,0.057,,,,,,rebuild_r10.rst,signoff run fdb_revb --only timing on rebuild-r10's ECO: 8 groups pass; setup +0.09264 hold +0.057295 as release 1.0
+rebuild-r10b,fix,-0.06,-0.06,0.00,,0,,,,rebuild_r10.rst,fix stage again from rebuild-r10's route stage on cores 8 to 14 under other load: the same database 9bdc9f88; 4213 s
+rebuild-r10-nofma,fix,-0.04,-0.04,0.00,,0,,,,rebuild_r10.rst,fix stage again with GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA -AVX2 -AVX512F: same counts in each round; guides differ after the sizing round; database de8e1294; 4170 s
+density-r10a,density,,,,,,,,,,make density's script on rebuild-r10's revision A GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 31.87% Metal1

@@ -17,7 +17,28 @@ and the age macros at the band's east end.
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is commit 64b7d71.
+Both revisions are signed off, and release 1.0 is commit 64b7d71. Revision A as handed off is that of release 1.0.
+Release 1.1 is in preparation and is not released: its scripts are committed, and its closing run (one clean
+`make -j2 signoff SIGNOFF_FLAGS=--record`, then both release runs, `make views`, `make md5`, `make density` and
+`make excerpts` on that build) has not run yet. What changed since release 1.0:
+
+- The flow: the fix stage asks no congestion report of its incremental global routes, and the GDS is written
+  without dates. Neither changes a database, and the closing run of release 1.1 will show by the MD5 sums of the
+  fix and finish stages whether revision A's layout is that of rebuild-r10 (below).
+- The bench: hazards with seed 3 passes and is one of the twelve runs, in place of seed 7 (row S-8 of the review,
+  `runs/hazards_seed3.rst`). A seed regression (`make regress`) found four bench faults, all fixed in the bench, and
+  seeds 1 to 200 of all eleven runs pass (`runs/regress_seeds.rst`). Case rotation-write catches mutant 20; run
+  mutants-b1 catches 29 of 30 and 18 of 20 (`runs/mutants.rst`, `runs/mutants_cases.rst`).
+- Rebuilds: release 1.0 rebuilt here from a clean clone (run rebuild-r10) gives every stage byte for byte as the
+  same rebuild on another machine up to the route stage, and the release's sign-off figures (setup +0.050 ns A,
+  +0.093 ns B; hold +0.049 and +0.057 ns). The fix stage is the first that differs between the two machines. It
+  repeats exactly here on other cores and under other load, and it changes when the maths library takes other
+  code paths, so its result follows the host's arithmetic (`runs/rebuild_r10.rst`). `make md5` now records the
+  sums of every stage and hand-off file.
+- Density of revision A measured with the kit's density deck (`doc/integration.rst`, Fill and density), and timing
+  excerpts of both revisions (`runs/timing_excerpts.rst`), both on rebuild-r10's layout.
+- CI installs ImageMagick from Debian when its `convert` is missing.
+
 
 - Closing run signoff-a3: one `make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-7 ECO_CPUS=8-14` from a clean
   clone with an empty build folder (RTL frozen at commit 3cf0fc4). The clone was made at commit b7e5ce1 and moved
@@ -85,19 +106,28 @@ Closed:
   database, with placement estimates under the extracted parasitics for the nets it makes, and its sign-off at its
   own limits (`signoff/fdb_revb.toml`), with the moved-cell check.
 - Hand-off views of both revisions (`make views`) and release 1.0.
+- The bench's hazards run with seed 3 (review row S-8) and a seed regression of every bench run; mutant 20.
+- The fix stage's congestion reports, whose file names the tool mishandled, are no longer asked for.
 
 Open:
-- Four mutant survivors, two of them reachable only with a nearly full queue (`runs/mutants.rst`).
+- Release 1.1's closing run, release runs, views, MD5 record, density of both revisions as delivered and timing
+  excerpts from that run.
+- Three mutant survivors (`runs/mutants.rst`). Mutant 16 is proved harmless at the pending unit's ports by `make
+  formal-mutants` but survives in sign-off's count. Mutant 94 is argued, not proved, since the unit's own outputs
+  differ. Mutant 108 is reachable in principle, and case expiry-write, written for it, reached entry 12 of the 18
+  it needs.
+- A rebuild on another machine of the same kind reproduces the stages through routing but not the fix stage, whose
+  result follows the host's arithmetic (`runs/rebuild_r10.rst`). The release's layout is the one identified by the
+  MD5 sums of its own build.
 - A raw host write of a word whose key hashes to another bucket is treated as keyed for a few cycles (see the known
   limitations in `doc/interface.rst`).
 - Revision B's setup margin is thin: the ECO's own view (the flow's Liberty on the same extraction, about 0.1 ns
   more pessimistic than sign-off) ends at -0.058 ns on one endpoint, as it reads revision A's database under
   revision B's constraints (-0.057 ns); sign-off reads +0.093 ns for revision B and +0.050 ns for revision A.
-- The drc check does not check density in any run ("density was not checked"), and in the release runs it leaves
-  out the kit's extra rules ("a release of over 10,000 cells": 590 rules against 862 in the closing run).
-- The fix stage of revision A still asks its incremental global routes for congestion reports, whose file names the
-  tool mishandles (`runs/eco_a2.rst`, run eco-a9); it wrote them under unreadable names in run signoff-a2 and
-  none in signoff-a3. It is left as it is so that revision A's signed-off database rebuilds unchanged.
+- The drc check of sign-off does not check density in any run ("density was not checked"), and in the release runs
+  it leaves out the kit's extra rules ("a release of over 10,000 cells": 590 rules against 862 in the closing run).
+  Density is measured outside sign-off (`make density`); the block is delivered unfilled, under every minimum and
+  over no maximum.
 
 ## Using it
 
