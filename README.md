@@ -140,12 +140,14 @@ The test command, which CI runs:
     bash .ci/run
 
 It runs `make ci`: the bench with coverage and mutants, the routed repair's open-net finder
-(`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through
-placement with the flow's checks, the floorplan check and its bad-input test (the age macros' well clearance and
-revision B's SDC figures among them), the ECO's moved-cell check on the placed database and on a copy with 4% of
-its cells moved, and `signoff run --early` on the placed database. A clean checkout of commit be91d2e ran as CI
-runs it (CI=true, empty HOME): "9 passed, 0 failed", its steps taking 628 s. The later commits change documents
-only.
+(`scripts/spef_opens.py`) on a hand-written SPEF and on a damaged copy that must fail, synthesis through placement
+with the flow's checks, the floorplan check and its bad-input test (the age macros' well clearance and revision B's
+SDC figures among them), the ECO's moved-cell check on the placed database and on a copy with 4% of its cells moved,
+and `signoff run --early` on the placed database. A clean checkout of commit e1279f5 ran as CI runs it (CI=true,
+empty HOME, `FLOW_CPUS=0-3`), with ImageMagick removed and the machine's other `convert` moved off the PATH: the
+install step installed `imagemagick` from Debian ("CI install: ImageMagick's convert is missing, installing
+imagemagick", then "CI install PASS"), and the run ended "9 passed, 0 failed" in 598 s. The later commits change
+documents only.
 
 | Target | Does |
 |---|---|
