@@ -77,3 +77,5 @@ rebuild-r10-revb-timing,signoff,0.093,,0.057,,,,,,rebuild_r10.rst,signoff run fd
 rebuild-r10b,fix,-0.06,-0.06,0.00,,0,,,,rebuild_r10.rst,fix stage again from rebuild-r10's route stage on cores 8 to 14 under other load: the same database 9bdc9f88; 4213 s
 rebuild-r10-nofma,fix,-0.04,-0.04,0.00,,0,,,,rebuild_r10.rst,fix stage again with GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA -AVX2 -AVX512F: same counts in each round; guides differ after the sizing round; database de8e1294; 4170 s
 density-r10a,density,,,,,,,,,,make density's script on rebuild-r10's revision A GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 31.87% Metal1
+density-r10b,density,,,,,,,,,,make density's script on rebuild-r10's revision B GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 32.00% Metal1
+ci-e1279f5,ci,,,,,,,,,,clean checkout of e1279f5 as CI runs it with ImageMagick removed and the other convert off the PATH: install step installed imagemagick; 9 passed 0 failed in 598 s
