@@ -134,3 +134,19 @@ Changes to the flow
 - ``make md5`` (``scripts/stage_md5.sh``) lists the MD5 sum of every stage's output and of each revision's GDS,
   netlist and SPEF. The SPEF writer puts the date into the header, so each SPEF gets a second sum without its
   ``*DATE`` line. The release record of every release gives this list.
+
+Revision A with the flow of release 1.1 (rebuild-r11)
+-----------------------------------------------------
+
+A clean clone of commit 81ed1a7 (the fix stage without congestion reports, the GDS without dates) ran ``make
+finish FLOW_CPUS=8-14`` on a copy of rebuild-r10's stages through routing, whose inputs are unchanged, so only the
+fix and finish stages ran. Its log is rebuild-r10's line for line but for times, and its databases are the same::
+
+    MD5 9bdc9f88ea23d1107eb12bdd6706b20a fix build/fdb/fix/fdb_fix.odb
+    MD5 9bdc9f88ea23d1107eb12bdd6706b20a finish build/fdb/finish/fdb_final.odb
+    MD5 8fcb275cb1d0a1fe86b1f3b03e679929 finish build/fdb/finish/fdb_final.v
+    MD5 6986a46ae48683c80e840e285851f622 finish build/fdb/finish/fdb_final.gds
+
+Streaming the same DEF again gave the same GDS sum, ``6986a46ae48683c80e840e285851f622``, which now identifies
+revision A's layout on this machine. Revision A's layout is therefore unchanged by the flow of release 1.1 on this
+machine; the closing run of release 1.1 from an empty build folder is still to show it over every stage.

@@ -79,3 +79,4 @@ rebuild-r10-nofma,fix,-0.04,-0.04,0.00,,0,,,,rebuild_r10.rst,fix stage again wit
 density-r10a,density,,,,,,,,,,make density's script on rebuild-r10's revision A GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 31.87% Metal1
 density-r10b,density,,,,,,,,,,make density's script on rebuild-r10's revision B GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 32.00% Metal1
 ci-e1279f5,ci,,,,,,,,,,clean checkout of e1279f5 as CI runs it with ImageMagick removed and the other convert off the PATH: install step installed imagemagick; 9 passed 0 failed in 598 s
+rebuild-r11,fix,-0.06,-0.06,0.00,,0,,,,rebuild_r10.rst,clean clone of 81ed1a7 (no congestion reports; GDS without dates) make finish on rebuild-r10's routed stages: fix and final database 9bdc9f88 as rebuild-r10; GDS 6986a46a repeats; 4209 s

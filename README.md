@@ -23,8 +23,9 @@ Release 1.1 is in preparation and is not released: its scripts are committed, an
 `make excerpts` on that build) has not run yet. What changed since release 1.0:
 
 - The flow: the fix stage asks no congestion report of its incremental global routes, and the GDS is written
-  without dates. Neither changes a database, and the closing run of release 1.1 will show by the MD5 sums of the
-  fix and finish stages whether revision A's layout is that of rebuild-r10 (below).
+  without dates. Run rebuild-r11 ran the fix and finish stages of this flow on rebuild-r10's routed stages and wrote
+  the same databases (fix and final database `9bdc9f88ea23d1107eb12bdd6706b20a`), and a GDS whose sum repeats (`runs/rebuild_r10.rst`). The closing run of
+  release 1.1 is still to show it from an empty build folder.
 - The bench: hazards with seed 3 passes and is one of the twelve runs, in place of seed 7 (row S-8 of the review,
   `runs/hazards_seed3.rst`). A seed regression (`make regress`) found four bench faults, all fixed in the bench, and
   seeds 1 to 200 of all eleven runs pass (`runs/regress_seeds.rst`). Case rotation-write catches mutant 20; run
