@@ -2175,7 +2175,10 @@
 
     core_reset(2);
     wait_init();
-    bucket_a = rnd_range(0, 255);
+
+    // Draw the station's bucket from index 32 on. The sweep's third visit of the first buckets comes before the
+    // first frame refreshes the station, which then expires and is learned again, as aging allows.
+    bucket_a = rnd_range(32, 255);
     bucket_b = rnd_range(256, 511);
     station = model.key_for(6'd13, bucket_a, bucket_b);
 
