@@ -8,7 +8,7 @@ result and cycles or first error line to ``build/regress/summary.txt``. A failin
 a CI step. All eleven runs draw from the seed, since the driver draws tags and the idle request fields in every
 cycle, so all eleven are run.
 
-The final regression ran on commit b4b3da1, with the RTL frozen at commit 3cf0fc4::
+The first full regression ran on commit b4b3da1, with the RTL frozen at commit 3cf0fc4::
 
     make regress REGRESS_CPUS=8-11
 
@@ -38,10 +38,25 @@ Run            Seeds 1 to 20      Seeds 21 to 200     Core cycles, seeds 1-20
 ``handshake``  20 pass            180 pass            175,835
 =============  =================  ==================  ========================
 
+The bench cases rotation-write (run ``hazards``) and expiry-write (run ``queue``) came after that regression, with
+the mutant cases (``runs/mutants_cases.rst``). The regression on commit 3c7c84c, the bench of release 1.1, found
+``queue`` failing in expiry-write on 2 of seeds 1 to 20 and 9 of seeds 21 to 200. Commit 2c4bced fixes the case,
+and seeds 1 to 200 of every run pass on it::
+
+    python3 scripts/regress.py --cpus 8-14 --seeds 1-200 --out build/regress
+
 Failures and their causes
 -------------------------
 
 Every failure found lay in the bench. None is left, so no seed is listed as a miss.
+
+``queue`` seeds 13, 18, 45, 52, 90, 99, 118, 122, 164, 173 and 188
+  ``queue: expiry write: 17 learns after 16 raw writes of the station's way``. Case expiry-write learns its station
+  before it turns aging on and first sends the station's frames two sweep periods later. Where the station's bucket
+  in table A lies in the sweep's first 12 steps or so (bucket 7 with seed 13, bucket 10 with seed 18, 27 and up in
+  every passing seed of 1 to 20), the sweep's third visit comes before the first frame refreshes it, so the
+  station expires and its first frame learns it again, as the *FDB block specification* (Aging) allows. The case
+  now draws that bucket from index 32 on. Commit 2c4bced.
 
 ``hazards`` seeds 3, 9, 14 and 20
   The model expected a station that the FLUSH repeated after a core reset may clear (*FDB design review*, row
@@ -78,7 +93,14 @@ Commit 0fecb74, before        1 to 20         213 of 220      ``hazards`` 3, 9, 
 Commit 8ff7b0f                21 to 100       878 of 880      ``queue`` 87, ``handshake`` 79
 Commit b4b3da1                1 to 20         220 of 220      none
 Commit b4b3da1                21 to 200       1,980 of 1,980  none
+Commit 3c7c84c, release 1.1   1 to 20         218 of 220      ``queue`` 13, 18
+Commit 3c7c84c, release 1.1   21 to 200       1,971 of 1,980  ``queue`` 45, 52, 90, 99, 118, 122, 164, 173, 188
+Commit 2c4bced                1 to 200        2,200 of 2,200  none
 ============================  ==============  ==============  ====================================================
+
+Sign-off's bench, coverage and mutants on commit 2c4bced (``signoff run signoff/fdb.toml --only
+lock,design,bench,coverage,mutants``, run mutants-b2) give 16 of 16 bench items, 99.651% and 98.594%, and 29 of 30
+and 18 of 20 with survivors 16, 94 and 108, the figures of release 1.1's bench.
 
 Sign-off's own bench and mutants on commit b4b3da1 (``signoff run signoff/fdb.toml --only
 lock,design,bench,coverage,mutants``) give the figures of before: 16 of 16 bench items, line and branch coverage
