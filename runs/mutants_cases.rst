@@ -40,6 +40,64 @@ of the bench with a trace of the queue's allocations, not part of the bench, sho
 station at the write in entry 14 for 2 of the 16 spacings, at 185 and 230 cycles. In expiry-write the frames' entries
 reached entry 12 only. Over all 12 runs the same trace found no frame's entry above entry 15.
 
+Reach of entry 18
+-----------------
+
+``place_b_q`` of entry 18 is read only by ``overwritten`` (``rtl/fdb_pending.sv`` lines 742 to 745). It decides a
+cycle only when a raw write resolves, entry 18 was kept in ``other_q`` when that write was allocated, and entry 18's
+stored or applied answer is present in table B at the written way. The mutant then leaves that answer present, so
+``stored_present[18]`` and ``ent_present[18]`` differ and a younger frame of the station would take the written way as
+its place instead of learning it again. Only matching entries reach ``other_q``, and those are frame entries and keyed
+host entries (line 763). An expiry never matches (line 772). A frame or host command takes the lowest free entry and
+an expiry the highest (lines 187 to 203), so entry 18 matters only after a frame or host command has taken it, with
+entries 0 to 17 all busy in the cycle before.
+
+Neither can happen from the block's ports. This is argued from the RTL with the cases worked by hand, and not proved.
+The intake is granted a reservation only while at most 15 entries of any kind are busy or reserved (lines 965 to 970),
+and it holds one reservation at a time (``rtl/fdb_intake.sv`` lines 149 to 162). Every frame below entry 18 at the
+allocation was counted at the last frame reservation, so at least three of entries 0 to 17 must hold host or expiry
+entries when a frame takes entry 18, and at least two when a host command does. Each other entry held at that
+reservation, and each frame that frees before the allocation, adds one. Host commands run one at a time
+(``host_busy_q`` until ``hdone``), so at most two host entries are busy at once, a flush step's entry beside the
+retiring entry of the step before. Until a frame or host command first takes entry 18, only expiries hold it. Waiting
+expiries issue lowest first (lines 603 to 608) and an entry frees five cycles after it issues, so when the last expiry
+in entry 18 frees, the only expiries still busy below it are those allocated in the six cycles from its last choice. A
+sweep step takes at least six cycles from one FORM_A to the next, so at most two expiries lie below a free entry 18.
+At most four of entries 0 to 17 then hold host or expiry entries, or three beside a host command taking entry 18,
+which leaves a margin of one entry in both cases for other entries held at the reservation and frames that free before
+the allocation. With nothing but frames held, the expiry for entry 18 is reserved after the frame, a sweep step needs
+five cycles from its grant to its first expiry, and in those cycles at least two queued learns issue and free their
+frames before the allocation. With one expiry held, in entry 18 or still reserved, it issues within three cycles,
+since only one host operation, or in the host case the last frame's acceptance, can take the slot before it. The next
+step's two expiries then fit its six-cycle window only in its last cycles, and a learn issues in the gap, so either
+that frame frees before the allocation or the allocation comes too soon for the second host entry that the count
+needs. With one host entry or reservation held, the expiry for entry 18 is again reserved after the frame and two
+learns issue as before. Withheld result credits only stop the intake's reservations.
+
+A scratch copy of the bench, built with Verilator as ``make regress`` builds it, traced every allocation and every
+cycle in which a ``place_b_q`` decides ``overwritten``. The 12 runs of ``design.json``, 20 seeds of runs hazards,
+host, aging, queue, credits and workload, and 108 scratch runs of expiry-write that add the flush, sweep periods of 8,
+10 and 13, a random half of the expiring stations and random pauses in the frames gave the figures below.
+``free_count`` equalled the free entries in every cycle. The same runs on a copy with mutant 108 applied by hand gave
+logs identical to the RTL's, apart from Verilator's timing lines. The same change on entry 12 fails hazards, ``hazards
++seed=3`` and queue (``rotation write: 30 learns after 32 raw writes`` and ``expiry write: 12 learns after 16 raw
+writes``), so the comparison sees a live ``place_b_q``.
+
+==========================  ==========  ===========  ==============  ==================  =====================
+Runs                        Frame, top  Host, top    Expiry, lowest  Busy below a free   Top entry whose
+                                                                     entry 18, most      ``place_b_q`` decides
+==========================  ==========  ===========  ==============  ==================  =====================
+12 runs of ``design.json``  15          15           15              16                  14
+120 seeded runs             15          15           15              16                  14
+108 scratch runs            14          15           15              17                  14
+==========================  ==========  ===========  ==============  ==================  =====================
+
+In the closest approach entries 15 and 18 were free, with frames and one or two host entries in entries 0 to 14 and
+expiries in 16 and 17. No more than two host entries were busy at once, and no more than two expiries lay below a free
+entry 18. Runs queue with seeds 13 and 18 fail in expiry-write on the unchanged RTL and bench (``expiry write: 17
+learns after 16 raw writes``), which was not looked into. No bench case was added, since by the argument above none
+can reach entry 18.
+
 Mutants applied by hand
 -----------------------
 
@@ -140,7 +198,8 @@ one copy and its old value in the other while a reset is asserted. It is not kep
 What went unchecked
 -------------------
 
-- Mutant 108 stays open. The case reaches entry 12, and no run puts a frame's entry above entry 15.
+- Mutant 108 is argued to change no output, since no frame or host command reaches entry 18 (Reach of entry 18).
+  The argument rests on pipeline latencies read from the RTL, and no proof covers it.
 - The formal runs stop at the unit's ports and do not reach mutant 94's masking in ``fdb_select`` and the tables.
 - The new cases run in the existing runs ``hazards`` and ``queue``. The bench has twelve runs, the most that
   sign-off accepts, so ``design.json`` is unchanged.
