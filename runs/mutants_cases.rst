@@ -94,9 +94,9 @@ Runs                        Frame, top  Host, top    Expiry, lowest  Busy below 
 
 In the closest approach entries 15 and 18 were free, with frames and one or two host entries in entries 0 to 14 and
 expiries in 16 and 17. No more than two host entries were busy at once, and no more than two expiries lay below a free
-entry 18. Runs queue with seeds 13 and 18 fail in expiry-write on the unchanged RTL and bench (``expiry write: 17
-learns after 16 raw writes``), which was not looked into. No bench case was added, since by the argument above none
-can reach entry 18.
+entry 18. Runs queue with seeds 13 and 18 failed in expiry-write on the unchanged RTL and bench (``expiry write: 17
+learns after 16 raw writes``), a fault of the case that commit 2c4bced fixes (``runs/regress_seeds.rst``). No bench
+case was added, since by the argument above none can reach entry 18.
 
 Mutants applied by hand
 -----------------------
