@@ -17,6 +17,7 @@ Commit 3329317 (CI of that commit)            28                          18
 Commit b4b3da1 (bench of the seed fixes)      28                          18
 Commit e328294 (run signoff-mutants)          29                          18
 Commit 30a994a, hazards seed 3 for seed 7     29                          18
+Commit 2c4bced, expiry-write's bucket draw    29                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
@@ -25,7 +26,8 @@ lock,design,bench,coverage,mutants --out build/signoff-mutants``, as ``make muta
 commit e328294. The lock check was not applicable there, because no lock folder stood beside the checkout that ran it.
 The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``. The same command on commit 30a994a,
 whose bench runs hazards with seed 3 in place of seed 7 (run mutants-b1, with the lock compared), gave 29 and 18
-with the same coverage and the same three survivors, mutant 20 caught by run ``hazards``.
+with the same coverage and the same three survivors, mutant 20 caught by run ``hazards``. Run mutants-b2 on commit
+2c4bced, which fixes case expiry-write's draw (``runs/regress_seeds.rst``), gave the same figures.
 
 Survivors
 ---------
@@ -54,14 +56,16 @@ Mutant    Place and change                                        Verdict and re
                                                                   between counts as a miss. Argued, not proved:
                                                                   the unit's own outputs differ, so only a proof
                                                                   at the top's ports could settle it
-108       ``rtl/fdb_pending.sv:835``, ``g_entry[18].place_b_q``    Survives. No frame's entry rises above entry 15
-          stuck at 0                                              in any run. The intake holds at most 16 entries
-                                                                  with its reservations, so at least three of the
-                                                                  18 lower entries must hold host or expiry
-                                                                  entries, and an expiry takes the highest free
-                                                                  entry. Case expiry-write (run ``queue``) tried
-                                                                  it with two expiries at every sweep step and
-                                                                  reached entry 12. Open
+108       ``rtl/fdb_pending.sv:835``, ``g_entry[18].place_b_q``    Survives. Only a frame or keyed host entry in
+          stuck at 0                                              entry 18 reads the bit, and neither takes entry
+                                                                  18: the intake holds at most 16 entries with
+                                                                  its reservations, host commands hold at most
+                                                                  two entries, expiries take the highest free
+                                                                  entry and at most two lie below a free entry
+                                                                  18. Case expiry-write (run ``queue``) reached
+                                                                  entry 12, and traced runs reached entry 15.
+                                                                  Argued, not proved (``runs/mutants_cases.rst``,
+                                                                  Reach of entry 18)
 ========  ======================================================  ==============================================
 
 The hazards run with seed 3 failed in deep-queue-reset on the frozen RTL of commit d646b4e and on commit 3cf0fc4
