@@ -27,7 +27,8 @@ commit e328294. The lock check was not applicable there, because no lock folder 
 The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``. The same command on commit 30a994a,
 whose bench runs hazards with seed 3 in place of seed 7 (run mutants-b1, with the lock compared), gave 29 and 18
 with the same coverage and the same three survivors, mutant 20 caught by run ``hazards``. Run mutants-b2 on commit
-2c4bced, which fixes case expiry-write's draw (``runs/regress_seeds.rst``), gave the same figures.
+2c4bced, which fixes case expiry-write's draw (``runs/regress_seeds.rst``), gave the same figures, with no lock folder
+beside its checkout.
 
 Survivors
 ---------
