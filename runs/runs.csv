@@ -80,3 +80,19 @@ density-r10a,density,,,,,,,,,,make density's script on rebuild-r10's revision A 
 density-r10b,density,,,,,,,,,,make density's script on rebuild-r10's revision B GDS: unfilled; every metal under its global minimum; 0 windows or layers over a maximum; highest window 32.00% Metal1
 ci-e1279f5,ci,,,,,,,,,,clean checkout of e1279f5 as CI runs it with ImageMagick removed and the other convert off the PATH: install step installed imagemagick; 9 passed 0 failed in 598 s
 rebuild-r11,fix,-0.06,-0.06,0.00,,0,,,,rebuild_r10.rst,clean clone of 81ed1a7 (no congestion reports; GDS without dates) make finish on rebuild-r10's routed stages: fix and final database 9bdc9f88 as rebuild-r10; GDS 6986a46a repeats; 4209 s
+ci-3c7c84c,ci,,,,,,,,,,clean checkout of 3c7c84c as CI runs it on cores 8 to 11 beside the closing run: 9 passed 0 failed in 760 s
+regress-b2,bench,,,,,,,,,regress_seeds.rst,scripts/regress.py on 3c7c84c (release 1.1's bench): seeds 1 to 20 218 of 220 and seeds 21 to 200 1971 of 1980; queue fails in expiry-write on seeds 13 18 45 52 90 99 118 122 164 173 188
+debug-queue,bench,,,,,,,,,regress_seeds.rst,scratch copy of the bench printing expiry-write's buckets (queue seeds 1 to 20): the failing seeds draw station buckets 7 and 10 and every passing seed 27 or more
+trace-m108,bench,,,,,,,,,mutants_cases.rst,scratch copy of the bench tracing the queue's allocations over 240 runs: highest frame entry 15 and host entry 15; a copy with mutant 108 gives identical logs; the same change on entry 12 fails
+regress-b3,bench,,,,,,,,,regress_seeds.rst,scripts/regress.py on 2c4bced (expiry-write draws its bucket from 32 on): seeds 1 to 200 of all 11 runs 2200 of 2200
+mutants-b2,bench,,,,,,,,,mutants.rst,signoff --only lock design bench coverage mutants on 2c4bced: bench 16 of 16; coverage 99.651% and 98.594%; 29 of 30 and 18 of 20; survivors 16 94 108
+ci-ec62796,ci,,,,,,,,,,clean checkout of ec62796 (the bench fix and records) as CI runs it on cores 8 to 11: 9 passed 0 failed in 691 s
+signoff-a4,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a4.rst,closing run of release 1.1: make -j2 signoff --record from a clean clone of 3c7c84c (no script change or clone move): every stage as rebuild-r10 (final database 9bdc9f88); fdb SIGNOFF PASS 28 and fdb_revb SIGNOFF PASS 29 (lock not applicable outside the work area); route 4146 s fix 4930 s; record unchanged
+eco-a11,eco,-0.058,,0.042,,0,880635,52.69,49782,signoff_a4.rst,ECO stage of closing run signoff-a4: rounds 527/1083 91/185 25/52 as eco-a10; database 57d736a0 as rebuild-r10; 6713 s
+density-a4a,density,,,,,,,,,signoff_a4.rst,make density-a on signoff-a4's revision A GDS (6986a46a): unfilled; every metal under its global minimum; 0 windows or layers over a maximum; figures equal density-r10a
+release-a4,signoff,0.050,,0.049,,0,873189,52.56,49283,signoff_a4.rst,signoff run fdb --release on signoff-a4's build in a clean checkout of 3c7c84c beside the lock: SIGNOFF PASS fdb 30 passed; lock compared; record 19 of 19
+release-b4,signoff,0.093,,0.057,,0,880635,52.69,49782,signoff_a4.rst,signoff run fdb_revb --release on signoff-a4's build in a clean checkout of 3c7c84c beside the lock: SIGNOFF PASS fdb_revb 31 passed; lock compared; record 20 of 20
+md5-a4,md5,,,,,,,,,signoff_a4.rst,make md5 on signoff-a4's build: every stage as rebuild-r10; GDS A 6986a46a B d08f7d4d (written without dates); SPEF without *DATE as rebuild-r10
+density-a4b,density,,,,,,,,,signoff_a4.rst,make density-b on signoff-a4's revision B GDS (d08f7d4d): unfilled; every metal under its global minimum; 0 windows or layers over a maximum; figures equal density-r10b
+views-a4,views,,,,,,,,,signoff_a4.rst,make views on signoff-a4's build at 3c7c84c: both revisions' GDS LEF Liberty netlist SPEF SDC; the two abstracts the same file
+excerpts-a4,signoff,,,,,,,,,timing_excerpts.rst,make excerpts EXCERPTS_RUN=signoff-a4: worst endpoints worst setup paths and highest slews of both revisions from signoff-a4's reports; content as from rebuild-r10

@@ -11,35 +11,50 @@ data transition.
 <img src="doc/images/fdb_routed.png" width="420" alt="Routed FDB: two strips of six ways with their channels, the middle band with the queue, and the age macros at its east end">
 
 The routed block of revision A (picture by `scripts/layout_picture.tcl` from `make finish`, run signoff-a2; run
-signoff-a3 rebuilt the same database byte for byte): table A's ways at the top, table B's at the bottom, each strip
+signoff-a3 and signoff-a4 rebuilt the same database byte for byte): table A's ways at the top, table B's at the bottom, each strip
 facing its channel, the 120 um gaps between ways that carry the wires between the channels and the middle band,
 and the age macros at the band's east end.
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is commit 64b7d71. Revision A as handed off is that of release 1.0.
-Release 1.1 is in preparation and is not released: its scripts are committed, and its closing run (one clean
-`make -j2 signoff SIGNOFF_FLAGS=--record`, then both release runs, `make views`, `make md5`, `make density` and
-`make excerpts` on that build) has not run yet. What changed since release 1.0:
+Both revisions are signed off. Release 1.1 is commit 3c7c84c, and release 1.0, commit 64b7d71, stays buildable from its
+commit. Revision A as taped out is that of release 1.0, and release 1.1 rebuilds it byte for byte: the same final
+database (`9bdc9f88ea23d1107eb12bdd6706b20a`) as run rebuild-r10, which reproduced release 1.0's sign-off figures.
+
+- Closing run signoff-a4: one `make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-7 ECO_CPUS=8-14` from a clean
+  clone of commit 3c7c84c with an empty build folder, started after every script of the release was committed. No
+  script changed and the clone did not move while it ran. Revision A: **SIGNOFF PASS fdb, 28 passed**. Revision
+  B: **SIGNOFF PASS fdb_revb, 29 passed** (`runs/signoff_a4.rst`).
+- Release 1.1 is commit 3c7c84c itself: the closing run's `--record` left `runs/signoff.csv` unchanged, since every
+  figure equals release 1.0's. The closing run's clone lay outside the project's work area, so its lock check
+  found no lock to compare. The release runs therefore ran in a clean checkout of commit 3c7c84c beside the lock,
+  with the closing run's build linked in: `signoff run signoff/fdb.toml --release` gives **SIGNOFF PASS fdb, 30
+  passed** (run release-a4) and `signoff run signoff/fdb_revb.toml --release` gives **SIGNOFF PASS fdb_revb, 31
+  passed** (run release-b4), each with the lock compared. `make views` (run views-a4), `make md5` (run md5-a4),
+  `make density` (runs density-a4a and density-a4b) and `make excerpts` ran on the same build.
+- The files handed off are the release run's, identified by their MD5 sums in the integration notes (Identifying
+  the hand-off) and in `runs/signoff_a4.rst`. A rebuild on this machine gives them byte for byte. A rebuild on
+  another machine of the same kind gave every stage byte for byte through routing, and a different but passing
+  layout from the fix stage on, whose result follows the host's arithmetic (`runs/rebuild_r10.rst`).
+- After the release, commit 2c4bced fixes a fault of the bench's case expiry-write that the seed regression found on
+  the release's bench (queue, 11 of seeds 1 to 200). It changes the bench only, and seeds 1 to 200 of every run
+  then pass (`runs/regress_seeds.rst`).
+
+What changed since release 1.0:
 
 - The flow: the fix stage asks no congestion report of its incremental global routes, and the GDS is written
-  without dates. Run rebuild-r11 ran the fix and finish stages of this flow on rebuild-r10's routed stages and wrote
-  the same databases (fix and final database `9bdc9f88ea23d1107eb12bdd6706b20a`), and a GDS whose sum repeats (`runs/rebuild_r10.rst`). The closing run of
-  release 1.1 is still to show it from an empty build folder.
+  without dates. Neither changes a database: every stage of revision A and revision B's ECO database equal
+  rebuild-r10's.
 - The bench: hazards with seed 3 passes and is one of the twelve runs, in place of seed 7 (row S-8 of the review,
-  `runs/hazards_seed3.rst`). A seed regression (`make regress`) found four bench faults, all fixed in the bench, and
-  seeds 1 to 200 of all eleven runs pass (`runs/regress_seeds.rst`). Case rotation-write catches mutant 20; run
-  mutants-b1 catches 29 of 30 and 18 of 20 (`runs/mutants.rst`, `runs/mutants_cases.rst`).
-- Rebuilds: release 1.0 rebuilt here from a clean clone (run rebuild-r10) gives every stage byte for byte as the
-  same rebuild on another machine up to the route stage, and the release's sign-off figures (setup +0.050 ns A,
-  +0.093 ns B; hold +0.049 and +0.057 ns). The fix stage is the first that differs between the two machines. It
-  repeats exactly here on other cores and under other load, and it changes when the maths library takes other
-  code paths, so its result follows the host's arithmetic (`runs/rebuild_r10.rst`). `make md5` now records the
-  sums of every stage and hand-off file.
-- Density of revision A measured with the kit's density deck (`doc/integration.rst`, Fill and density), and timing
-  excerpts of both revisions (`runs/timing_excerpts.rst`), both on rebuild-r10's layout.
+  `runs/hazards_seed3.rst`). A seed regression (`make regress`) found four bench faults, all fixed in the bench.
+  Case rotation-write catches mutant 20, and sign-off's mutant run catches 29 of 30 and 18 of 20 (`runs/mutants.rst`,
+  `runs/mutants_cases.rst`).
+- Records: `make md5` lists the sums of every stage and hand-off file, `make density` measures metal density with the
+  kit's density deck (integration notes, Fill and density), and `make excerpts` writes the worst endpoints, worst
+  setup paths and highest slews of both revisions (`runs/timing_excerpts.rst`).
 - CI installs ImageMagick from Debian when its `convert` is missing.
 
+Release 1.0, for reference:
 
 - Closing run signoff-a3: one `make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-7 ECO_CPUS=8-14` from a clean
   clone with an empty build folder (RTL frozen at commit 3cf0fc4). The clone was made at commit b7e5ce1 and moved
@@ -54,39 +69,40 @@ Release 1.1 is in preparation and is not released: its scripts are committed, an
   row was committed.
 - Hand-off views of both revisions: `make views` on that build at commit 64b7d71 (run views-a3).
 
-Revision A's database is byte for byte that of the earlier closing run signoff-a2, and its figures are the same.
-Revision B is the ECO of that database in three rounds (ECO run eco-a10 in signoff-a3).
+Revision A's database in release 1.0 is byte for byte that of the earlier closing run signoff-a2. Revision B is
+the ECO of that database in three rounds (ECO run eco-a10 in signoff-a3).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | same RTL | signoff-a3 `bench` |
-| Result latency without contention, cycles | 7 | 7 | same RTL | signoff-a3 `bench` |
-| Bench runs passing | all | 16 of 16 items | same RTL, 16 of 16 | signoff-a3 `bench` |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 (93.3% / 90.0%) | same RTL | signoff-a3 `mutants`; `runs/mutants.rst` |
-| Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | signoff-a3 `coverage` |
-| Setup WNS, `func` slow / typ / fast | 0 ns | +0.050 / +2.088 / +2.972 ns | +0.093 / +2.089 / +2.975 ns | signoff-a3 `slack` |
-| Setup WNS, `shift` slow / typ / fast | 0 ns | +6.261 / +6.975 / +7.371 ns | +6.576 / +7.154 / +7.466 ns | signoff-a3 `slack` |
-| Hold WNS, `func` slow / typ / fast | 0 ns with 40 ps (A), 60 ps (B) | +0.196 / +0.112 / +0.049 ns | +0.229 / +0.126 / +0.057 ns | signoff-a3 `slack` |
-| Hold WNS, `shift` slow / typ / fast | 0 ns | +0.301 / +0.159 / +0.071 ns | +0.301 / +0.159 / +0.074 ns | signoff-a3 `slack` |
-| Slew on data nets, every corner | 1.2 ns (A), 0.8 ns (B) | 0 pins over, worst 1.080 ns (slow) | 0 pins over 0.8 ns, worst 0.785 ns (slow) | signoff-a3 `electrical` |
-| Capacitance, every corner | the cells' limits | 0 pins over | 0 pins over | signoff-a3 `electrical` |
-| Clock pin slew, typical corner | 150 ps | 82 ps (118 ps slow) | 83 ps (119 ps slow) | signoff-a3 `clocks`, own `clock_tree` |
-| DRC, the kit's deck on the GDS | 0 | 0 markers | 0 markers | signoff-a3 `drc` |
-| LVS, routing opens, antenna | 0 | 11 of 11; 0 of 47,723 nets open; 0 nets | 11 of 11; 0 of 48,201 nets open; 0 nets | signoff-a3 `lvs`, `routing`, `antenna` |
-| Static IR drop | 3% | 0.056% (0.67 mV) | 0.056% (0.67 mV) | signoff-a3 `ir` |
-| Power at the typical corner | | 86.4 mW (23.9 mW in the macros) | 86.6 mW (23.9 mW in the macros) | signoff-a3 `power` |
-| Clock insertion, `clk_core`, slow | 3.0 ns | 2.238 ns | 2.224 ns | own `clock_tree` in signoff-a3 |
-| Clock skew over every sink, slow | 0.6 ns | 0.423 ns (0.331 typ, 0.275 fast) | 0.400 ns | own `clock_tree` in signoff-a3 |
-| Hold buffers' share of cell area | 10% | 1.19% (647 cells) | 1.45% (797 cells) | own `hold_buffers` in signoff-a3 |
-| Utilization of the core | 52% at the outline | 52.56% | 52.69% | own `utilization` in signoff-a3 |
-| Die area and aspect | 5,530,000 um2, 1.55 to 1.65 | 2,967.36 x 1,863.54 um, 5,529,794 um2, 1.592 | same outline | signoff-a3 `goals` |
-| Scan shift through all 8 chains | every bit | 6,240 flops, no wrong bit | 6,240 flops, no wrong bit | own `scan_shift` in signoff-a3 |
-| Four-state reset | no unknown control output | none in 684 cycles | none in 684 cycles | own `four_state` in signoff-a3 |
-| Instances moved by the ECO | 3% | | 94 of 49,297, 0.191%; 499 added, 158 resized, 0 removed | own `eco_moved` in signoff-a3 |
-| Frozen logic, ports, pins, outline, clock tree | unchanged | | unchanged, 6 of 6 | signoff-a3 `frozen` |
+| Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | same RTL | signoff-a4 `bench` |
+| Result latency without contention, cycles | 7 | 7 | same RTL | signoff-a4 `bench` |
+| Bench runs passing | all | 16 of 16 items | same RTL, 16 of 16 | signoff-a4 `bench` |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 29 / 18 (96.7% / 90.0%) | same RTL | signoff-a4 `mutants`; `runs/mutants.rst` |
+| Line and branch coverage | 90% / 90% | 99.65% / 98.59% | same RTL | signoff-a4 `coverage` |
+| Setup WNS, `func` slow / typ / fast | 0 ns | +0.050 / +2.088 / +2.972 ns | +0.093 / +2.089 / +2.975 ns | signoff-a4 `slack` |
+| Setup WNS, `shift` slow / typ / fast | 0 ns | +6.261 / +6.975 / +7.371 ns | +6.576 / +7.154 / +7.466 ns | signoff-a4 `slack` |
+| Hold WNS, `func` slow / typ / fast | 0 ns with 40 ps (A), 60 ps (B) | +0.196 / +0.112 / +0.049 ns | +0.229 / +0.126 / +0.057 ns | signoff-a4 `slack` |
+| Hold WNS, `shift` slow / typ / fast | 0 ns | +0.301 / +0.159 / +0.071 ns | +0.301 / +0.159 / +0.074 ns | signoff-a4 `slack` |
+| Slew on data nets, every corner | 1.2 ns (A), 0.8 ns (B) | 0 pins over, worst 1.080 ns (slow) | 0 pins over 0.8 ns, worst 0.785 ns (slow) | signoff-a4 `electrical` |
+| Capacitance, every corner | the cells' limits | 0 pins over | 0 pins over | signoff-a4 `electrical` |
+| Clock pin slew, typical corner | 150 ps | 82 ps (118 ps slow) | 83 ps (119 ps slow) | signoff-a4 `clocks`, own `clock_tree` |
+| DRC, the kit's deck on the GDS | 0 | 0 markers | 0 markers | signoff-a4 `drc` |
+| LVS, routing opens, antenna | 0 | 11 of 11; 0 of 47,723 nets open; 0 nets | 11 of 11; 0 of 48,201 nets open; 0 nets | signoff-a4 `lvs`, `routing`, `antenna` |
+| Static IR drop | 3% | 0.056% (0.67 mV) | 0.056% (0.67 mV) | signoff-a4 `ir` |
+| Power at the typical corner | | 86.4 mW (23.9 mW in the macros) | 86.6 mW (23.9 mW in the macros) | signoff-a4 `power` |
+| Clock insertion, `clk_core`, slow | 3.0 ns | 2.238 ns | 2.224 ns | own `clock_tree` in signoff-a4 |
+| Clock skew over every sink, slow | 0.6 ns | 0.423 ns (0.331 typ, 0.275 fast) | 0.400 ns | own `clock_tree` in signoff-a4 |
+| Hold buffers' share of cell area | 10% | 1.19% (647 cells) | 1.45% (797 cells) | own `hold_buffers` in signoff-a4 |
+| Utilization of the core | 52% at the outline | 52.56% | 52.69% | own `utilization` in signoff-a4 |
+| Die area and aspect | 5,530,000 um2, 1.55 to 1.65 | 2,967.36 x 1,863.54 um, 5,529,794 um2, 1.592 | same outline | signoff-a4 `goals` |
+| Scan shift through all 8 chains | every bit | 6,240 flops, no wrong bit | 6,240 flops, no wrong bit | own `scan_shift` in signoff-a4 |
+| Four-state reset | no unknown control output | none in 684 cycles | none in 684 cycles | own `four_state` in signoff-a4 |
+| Instances moved by the ECO | 3% | | 94 of 49,297, 0.191%; 499 added, 158 resized, 0 removed | own `eco_moved` in signoff-a4 |
+| Frozen logic, ports, pins, outline, clock tree | unchanged | | unchanged, 6 of 6 | signoff-a4 `frozen` |
 
-Every figure of the table comes from run signoff-a3 at commit 60b84fb (`runs/signoff_a3.rst`); the release runs
-gave the same figures. The ECO runs that led to revision B's script are in `runs/eco_a1.rst` and
+Every figure of the table comes from closing run signoff-a4 at commit 3c7c84c (`runs/signoff_a4.rst`), and the
+release runs release-a4 and release-b4 gave the same figures. They equal release 1.0's (run signoff-a3 at commit
+60b84fb, `runs/signoff_a3.rst`) in every digit, apart from the mutant count, which case rotation-write raised. The ECO runs that led to revision B's script are in `runs/eco_a1.rst` and
 `runs/eco_a2.rst`; revision A's earlier closing runs in `runs/signoff_a2.rst` and `runs/signoff_a1.rst`, and the
 first freeze's last sign-off in `runs/signoff_f5.rst`.
 
@@ -102,21 +118,27 @@ Closed:
   resistance (`runs/correlation_f5.rst`), and a routed repair in rounds that buffers the drivers of nets left over
   the slew limit and ends with a sizing round.
 - Revision A's sign-off: setup at the slow corner from -1.228 ns on 154 endpoints (signoff-f5) through -0.279 ns
-  on 2 (signoff-a1) to +0.050 ns (signoff-a2, signoff-a3); slew misses from 40 pins to 18 to none.
+  on 2 (signoff-a1) to +0.050 ns (signoff-a2, signoff-a3, signoff-a4); slew misses from 40 pins to 18 to none.
 - Revision B: the ECO as a scripted stage (`make eco`) that repairs slew, setup and hold in rounds on the routed
   database, with placement estimates under the extracted parasitics for the nets it makes, and its sign-off at its
   own limits (`signoff/fdb_revb.toml`), with the moved-cell check.
-- Hand-off views of both revisions (`make views`) and release 1.0.
-- The bench's hazards run with seed 3 (review row S-8) and a seed regression of every bench run; mutant 20.
+- Hand-off views of both revisions (`make views`), release 1.0 and release 1.1, with the MD5 sums of every stage
+  and hand-off file (`make md5`), metal density of both revisions (`make density`) and timing excerpts (`make
+  excerpts`).
+- The bench's hazards run with seed 3 (review row S-8) and a seed regression of every bench run, seeds 1 to 200
+  passing on commit 2c4bced; mutant 20.
 - The fix stage's congestion reports, whose file names the tool mishandled, are no longer asked for.
+- The first stage that differs between two machines (the fix stage) and its cause, the host's arithmetic
+  (`runs/rebuild_r10.rst`).
 
 Open:
-- Release 1.1's closing run, release runs, views, MD5 record, density of both revisions as delivered and timing
-  excerpts from that run.
 - Three mutant survivors (`runs/mutants.rst`). Mutant 16 is proved harmless at the pending unit's ports by `make
   formal-mutants` but survives in sign-off's count. Mutant 94 is argued, not proved, since the unit's own outputs
-  differ. Mutant 108 is reachable in principle, and case expiry-write, written for it, reached entry 12 of the 18
-  it needs.
+  differ. Mutant 108 is argued, not proved, to change no output, since no frame or host command can take entry 18
+  (`runs/mutants_cases.rst`, Reach of entry 18). Case expiry-write, written for it, reached entry 12, and traced runs
+  entry 15.
+- Release 1.1's bench carries the fault of case expiry-write that commit 2c4bced fixes after the release (queue
+  fails on 11 of seeds 1 to 200 there). The release's sign-off runs are unaffected, since they use seeds that pass.
 - A rebuild on another machine of the same kind reproduces the stages through routing but not the fix stage, whose
   result follows the host's arithmetic (`runs/rebuild_r10.rst`). The release's layout is the one identified by the
   MD5 sums of its own build.
@@ -147,8 +169,9 @@ SDC figures among them), the ECO's moved-cell check on the placed database and o
 and `signoff run --early` on the placed database. A clean checkout of commit e1279f5 ran as CI runs it (CI=true,
 empty HOME, `FLOW_CPUS=0-3`), with ImageMagick removed and the machine's other `convert` moved off the PATH: the
 install step installed `imagemagick` from Debian ("CI install: ImageMagick's convert is missing, installing
-imagemagick", then "CI install PASS"), and the run ended "9 passed, 0 failed" in 598 s. The later commits change
-documents only.
+imagemagick", then "CI install PASS"), and the run ended "9 passed, 0 failed" in 598 s. A clean checkout of commit
+ec62796, whose bench holds the fix of case expiry-write, ran the same way on cores 8 to 11 and ended "9 passed, 0
+failed" in 691 s. The later commits change documents and run records only.
 
 | Target | Does |
 |---|---|
