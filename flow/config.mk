@@ -1,8 +1,8 @@
 # FDB flow settings
 
 DESIGN       := fdb
-FLOW_THREADS := 8
-FLOW_CPUS    ?= 0-7
+FLOW_THREADS := 12
+FLOW_CPUS    ?= 0-11
 
 # Kit
 # The installed locations, for shells that do not set them

@@ -133,7 +133,7 @@ module fdb #(
   logic        cnt_learn;
   logic        cnt_move;
   logic [3:0]  cnt_expiry_ways;
-  logic        cnt_parity;
+  logic [1:0]  cnt_parity;
   logic        init_done;
 
   fdb_host_cdc u_host_cdc (

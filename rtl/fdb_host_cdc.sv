@@ -50,7 +50,7 @@ module fdb_host_cdc (
   input  logic        cnt_learn,
   input  logic        cnt_move,
   input  logic [3:0]  cnt_expiry_ways,
-  input  logic        cnt_parity,
+  input  logic [1:0]  cnt_parity,
   output logic        init_done
 );
 
@@ -305,7 +305,7 @@ module fdb_host_cdc (
       count_learn  <= count_learn + {15'h0, cnt_learn};
       count_move   <= count_move + {15'h0, cnt_move};
       count_expiry <= count_expiry + {12'h0, cnt_expiry_ways};
-      count_parity <= count_parity + {15'h0, cnt_parity};
+      count_parity <= count_parity + {14'h0, cnt_parity};
     end
   end
 

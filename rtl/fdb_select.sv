@@ -136,7 +136,7 @@ module fdb_select #(
   output logic                  cnt_learn,
   output logic                  cnt_move,
   output logic [3:0]            cnt_expiry_ways,
-  output logic                  cnt_parity
+  output logic [1:0]            cnt_parity
 );
 
   localparam logic [3:0] OP_DA     = 4'd1;
@@ -873,7 +873,13 @@ module fdb_select #(
   assign result_port = (~sel_group & found) ? found_port : 4'd0;
 
   // Register the outputs
+  // A frame's destination lookup reaches SEL the cycle before its source lookup. Its parity error is held in
+  // perr_da_q and counted with the source lookup's error, learn and move, so that the counters take a frame whole.
   logic target_q;
+  logic perr_sel;
+  logic perr_da_q;
+
+  assign perr_sel = ((sel_op == OP_DA) | (sel_op == OP_SA)) & ~sel_group & (cmp_perr_a | cmp_perr_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -884,7 +890,8 @@ module fdb_select #(
       cnt_learn       <= 1'b0;
       cnt_move        <= 1'b0;
       cnt_expiry_ways <= '0;
-      cnt_parity      <= 1'b0;
+      cnt_parity      <= 2'd0;
+      perr_da_q       <= 1'b0;
     end else begin
       age_write_a     <= age_a;
       age_write_b     <= age_b;
@@ -892,7 +899,8 @@ module fdb_select #(
       cnt_learn       <= learn_pulse;
       cnt_move        <= move_pulse;
       cnt_expiry_ways <= (sel_op == OP_EXPIRY) ? {1'b0, count_ways(sel_mask_a | sel_mask_b)} : 4'd0;
-      cnt_parity      <= ((sel_op == OP_DA) | (sel_op == OP_SA)) & ~sel_group & (cmp_perr_a | cmp_perr_b);
+      cnt_parity      <= {1'b0, perr_da_q} + {1'b0, perr_sel & (sel_op != OP_DA)};
+      perr_da_q       <= perr_sel & (sel_op == OP_DA);
       if (done) begin
         target_q <= 1'b0;
       end else if (target_set) begin
