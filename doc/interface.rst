@@ -253,7 +253,7 @@ Registers
 ---------
 
 Registers are 16 bits. Unlisted bits read 0, and unlisted addresses read 0. A write to a read-only or unlisted
-address is ignored, and its packet is still forwarded as served.
+address is ignored, even while the node is busy, and never sets STATUS[4]. Its packet is still forwarded as served.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +377,8 @@ address is ignored, and its packet is still forwarded as served.
 COMMAND, KEY0 to KEY3, INDEX, ENTRY, DATA0 to DATA3 (operand side), LEARN_EN, AGE_CTRL and AGE_PERIOD0/1 have no
 reset. They hold their values across ``rst_ring_n`` and read unknown until first written. LEARN_EN, AGE_CTRL and the
 period registers read back the staged values. DATA0 to DATA3 and RESULT read back the last response captured. The
-registers from COMMAND to AGE_PERIOD1 are locked while the node is not idle (STATUS[0] high). A write to a locked
-register is dropped and sets STATUS[4].
+writable registers from COMMAND to AGE_PERIOD1 are locked while the node is not idle (STATUS[0] high). A write to a
+locked register is dropped and sets STATUS[4].
 
 Commands
 --------
@@ -420,7 +420,8 @@ Commands
    * - 6
      - FLUSH
      - ENTRY port and flush all
-     - Clears every dynamic entry on that port, or every dynamic entry. Static entries stay
+     - Clears every dynamic entry on that port, or every dynamic entry. Static entries stay, and ways that hold no
+       entry (valid 0 or bad parity) are left as they are
      - found 0
    * - 7
      - SETTINGS_WRITE
@@ -446,7 +447,8 @@ Commands
 SETTINGS_WRITE, SETTINGS_READ, COUNTERS and the unused codes return found, full and RESULT as 0, so RESULT reads 0
 after them. found is 1 only for an INSERT, DELETE or LOOKUP that found its key, and full is 1 only for an INSERT
 that could not place its key. Response fields not named here are not defined and should not be checked. A READ or
-WRITE with way 6 or 7 has no defined effect.
+WRITE with way 6 or 7 has no defined effect. LOOKUP, INSERT and DELETE treat a key with the group bit (MAC bit 40)
+like any other key, so LOOKUP and DELETE find a group key that INSERT has placed.
 
 .. list-table:: Core settings after ``rst_core_n``
    :header-rows: 1
@@ -463,9 +465,10 @@ WRITE with way 6 or 7 has no defined effect.
 
 The four counters are 16 bits, wrap, and are cleared by ``rst_core_n``. Learns counts new entries made by frames,
 moves counts moves by frames, expiries counts ways cleared by aging, and parity errors adds 1 for each frame lookup
-(destination or source) that reads one or more ways with bad parity in its two buckets. A lookup of a group address
-is not made and is not counted. Host commands change none of the counters, and learns dropped for want of a free
-way are not counted.
+(destination or source) that reads one or more ways with bad parity in its two buckets. The words are judged as
+read from the macros, so a lookup can count a way that a pending learn or raw write is about to replace. A lookup
+of a group address is not made and is not counted. Host commands change none of the counters, and learns dropped
+for want of a free way are not counted.
 
 Command sequence
 ----------------
@@ -530,9 +533,10 @@ ended. STATUS[0] reads 1 until then, so a host that follows the command sequence
 Where requests meet
 ===================
 
-The block acts on frames and host commands as if one at a time. A frame accepted before the COMMAND write packet
-reaches the node is ordered before the command, and a frame accepted after STATUS[1] reads 1 is ordered after it.
-READ is the exception, because it reads by index without the hazard check (see the table).
+The block acts on frames and host commands as if one at a time. A frame accepted before the ``clk_ring`` edge that
+samples the COMMAND packet's header is ordered before the command, and a frame accepted after STATUS[1] reads 1 is
+ordered after it. READ is an exception, because it reads by index without the hazard check, and so is FLUSH, whose
+steps act on one bucket index at a time (see the table).
 
 .. list-table::
    :header-rows: 1
@@ -555,18 +559,21 @@ READ is the exception, because it reads by index without the hazard check (see t
      - Three or more new keys into one bucket back to back
      - Each takes its own way, chosen as if every earlier learn were already written. None is lost
    * - Same bucket
-     - A learn into buckets where a delete, flush or expiry is still pending
-     - The learn counts the way being cleared as held. Its placement is free, and in rare cases it is dropped
+     - A learn into buckets where a delete, flush, expiry or raw write is still pending
+     - The learn counts the way being cleared or written as held (rule 4 in Rules at HSH and SEL of the *FDB block
+       specification*). Its placement is free, and in rare cases it is dropped
    * - Same way
      - Raw write waiting. Raw WRITE against an older frame whose learn or move into that way is not yet decided
        or not yet written
      - The raw write waits until the frame has decided and its write has landed, then replaces it. The key is
        stored once
    * - Same way
-     - Host write hold. Raw WRITE against a later frame that read the way's old key before the write landed
+     - Host write hold. Raw WRITE of another key against a later frame that read the way's old key before the
+       write landed
      - The raw write stays. For such a frame the old key counts as a miss in that way, even when the frame
        decides after the write has landed. A destination floods, and a source is learned again in another way
-       when learning is enabled
+       when learning is enabled. A raw write that keeps the way's key (new port or static bit) is ordered with
+       the frames like any command, and the key is stored once
    * - Same way
      - Carried answers under a raw write. Raw WRITE of a way against frames from its old key back to back, the
        later ones taking their answer from an earlier one
@@ -586,7 +593,8 @@ READ is the exception, because it reads by index without the hazard check (see t
    * - Expiry
      - Expiry against a hit
      - A hit on a way under a live expiry is a miss. A destination floods and a source is learned again in another
-       way. The expiry is never cancelled
+       way. The expiry is never cancelled. A sweep visit can fall between a frame's destination and source
+       lookups, so one frame can hit a key and then learn it again
    * - Expiry
      - Expiry against a host write of the same way
      - The host write stays, whichever comes first
@@ -596,7 +604,14 @@ READ is the exception, because it reads by index without the hazard check (see t
    * - Expiry
      - Insert over a live expiry. INSERT of X while an expiry of X's way is pending
      - The expiry clears the old way and X is stored once, as inserted. The insert may place X in another way, and
-       then reports found 0
+       then reports found 0. When it rewrites X in its own way it reports found 1, and the expiry leaves that way
+       out
+   * - Expiry
+     - Delete under a live expiry. DELETE of X while an expiry of X's way is pending
+     - The delete's hit on that way counts as a miss, and the expiry clears and counts the way. The delete reports
+       found 0, or found 1 when a frame has already learned X again in another way, which it clears. A delete that
+       finds X before the sweep forms the expiry clears X itself and reports found 1, and the expiry leaves the way
+       out and does not count it
    * - Flush
      - FLUSH against a learn or move queued by an earlier frame
      - The learn or move is written before the flush reads its bucket, and is cleared when it is on the flushed port
@@ -604,9 +619,11 @@ READ is the exception, because it reads by index without the hazard check (see t
      - Both ports of an age macro at one address
      - The sweep's port-A read waits a cycle. Not visible at the ports beyond the aging bounds
    * - Frame and command
-     - A frame accepted after the COMMAND write packet reaches the node and before STATUS[1] reads 1
+     - A frame accepted after the ``clk_ring`` edge that samples the COMMAND packet's header and before STATUS[1]
+       reads 1
      - The order is free. The frame sees the command's effect or not, and the outcome is that of one of the two
-       orders
+       orders. A FLUSH acts on each bucket index at its own point, so such a frame can find some keys flushed and
+       others not
    * - Command and reset
      - ``rst_ring_n`` during a command
      - The command runs once with its operands intact, or not at all. Its response is not captured, STATUS[1] stays
@@ -623,8 +640,9 @@ READ is the exception, because it reads by index without the hazard check (see t
      - Dropped. STATUS[4] is set
    * - Settings
      - SETTINGS_WRITE under traffic
-     - Frames accepted after the command completes use the new values. Frames already accepted may use either
-       value. The sweep step in progress may use either period
+     - Frames accepted before the ``clk_ring`` edge that samples the COMMAND packet's header use the old values,
+       and frames accepted after the command completes use the new ones. In between, the values change once,
+       between two frames in acceptance order. The sweep step in progress may use either period
 
 The queue manager shares ``rst_core_n``, so results and credits in flight are dropped together at a core reset.
 

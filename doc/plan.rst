@@ -430,11 +430,12 @@ then. It cannot be ready to issue before its SEL in h+4, so the later vector del
    * - Command
      - Core operations
    * - READ, LOOKUP
-     - One read. LOOKUP compares the key like a frame lookup, including rules 1 and 5
+     - One read. LOOKUP compares the key like a frame lookup, under rules 1 and 5 of `Rules at HSH and SEL`_. A
+       key with the group bit set is looked up like any other
    * - WRITE
      - One raw write by index, under rule 6
    * - INSERT, DELETE
-     - One read by key and, if needed, one write under rules 4 and 6
+     - One read by key, compared as for LOOKUP, and, if needed, one write under rules 4 and 6
    * - FLUSH
      - 512 steps, one per bucket index
    * - SETTINGS_WRITE, SETTINGS_READ, COUNTERS
@@ -445,9 +446,10 @@ Flush
 
 A flush step for bucket index i first waits until no older entry that matches bucket i in table A or B is still
 reserved or holds an unissued write. Then it reads bucket i of both tables. At SEL it forms a clear of the dynamic,
-valid, good-parity ways on the flush port (or of every dynamic way for flush-all). A non-empty clear becomes a
-flush-clear write with age 00. Because of the wait, a learn or move queued by an older frame is in the table before
-the step reads it, and is cleared when it is on the flushed port.
+valid, good-parity ways on the flush port (or of every such way for flush-all). Ways that hold no entry (valid 0 or
+bad parity) are left as they are. A non-empty clear becomes a flush-clear write with age 00. Because of the wait,
+a learn or move queued by an older frame is in the table before the step reads it, and is cleared when it is on the
+flushed port.
 
 Init walk
 ---------
