@@ -468,7 +468,8 @@ moves counts moves by frames, expiries counts ways cleared by aging, and parity 
 (destination or source) that reads one or more ways with bad parity in its two buckets. The words are judged as
 read from the macros, so a lookup can count a way that a pending learn or raw write is about to replace. A lookup
 of a group address is not made and is not counted. Host commands change none of the counters, and learns dropped
-for want of a free way are not counted.
+for want of a free way are not counted. A frame's counts (both parity errors, a learn or a move) are taken in one
+cycle, so a COUNTERS response holds all of them or none.
 
 Command sequence
 ----------------

@@ -378,7 +378,9 @@ Learning and moves
 A learn and a move are pending writes made at the SEL of the frame's L1. A learn writes the new entry into the way
 chosen under rule 4. A move rewrites the way found at L1 with the new port. Both write age 01 at their own SEL. A
 learn that finds no free way in either bucket is dropped and writes nothing. The counters count learns (new entries
-by learning) and moves. A source hit under a live expiry is learned again, and that counts as a learn.
+by learning) and moves. A source hit under a live expiry is learned again, and that counts as a learn. The L0
+lookup's parity error is held for a cycle and counted with the L1's error, learn and move, so that the counters
+take each frame in one cycle and a COUNTERS response, loaded in any cycle, holds all of a frame or none of it.
 
 Aging
 =====
