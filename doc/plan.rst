@@ -914,9 +914,9 @@ and 7, and the last three to the rules under `Resets`_.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3cf0fc4, after a first freeze at commit d646b4e. The layout, the sign-off runs and
-every later commit use the files under ``rtl/`` as they are there. The changes that the full passes called for,
-each with the report behind it:
+The RTL is frozen at commit cfcf9e0, after freezes at commits d646b4e and 3cf0fc4. The layout, the sign-off runs
+and every later commit use the files under ``rtl/`` as they are there. The changes that the full passes and later
+checks called for, each with the report behind it:
 
 .. list-table::
    :header-rows: 1
@@ -947,6 +947,10 @@ each with the report behind it:
        through the raw-write target compare and the SEL answer to ``u_pending.rq_release`` (about 48 levels).
        Before layout the SEL families became 30 to 36% shorter (``make prelayout``). After placement and after the
        tree no endpoint fails (builds f8, ``runs/route_f7.rst``), against -1.65 and -0.69 ns on the first freeze
+   * - cfcf9e0
+     - The L0 lookup's parity error held a cycle and counted with the L1's counts (Learn and move)
+     - A COUNTERS response loaded between a frame's two SEL cycles held its L0 parity error without its L1 error
+       and move (``runs/counters_split.rst``)
 
 At the freeze the bench passes all 12 runs, covers 99.65% of lines and 98.59% of branches, and catches 28 of 30
 mutants over all modules and 18 of 20 in control logic (``signoff run signoff/fdb.toml --only
