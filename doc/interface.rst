@@ -206,9 +206,9 @@ non-zero, and sending takes one credit. Each cycle with ``res_credit`` high retu
 must never hold more than ``RESULT_CREDITS`` results that it has not yet returned a credit for, and must keep
 ``res_credit`` low while ``rst_core_n`` is low.
 
-A credit returned with ``res_credit`` high in cycle c can carry a result on the ``res_`` ports in cycle c+3 at the
+A credit returned with ``res_credit`` high in cycle c can carry a result on the ``res_`` ports in cycle c+2 at the
 earliest. With the turnaround of the planned queue manager, which raises ``res_credit`` in cycle v+3 for a result
-in cycle v, the round trip is 6 cycles and 2 credits keep one result every 3 cycles. The round trip is counted in
+in cycle v, the round trip is 5 cycles and 2 credits keep one result every 3 cycles. The round trip is counted in
 the *FDB block specification*, and the *FDB integration* notes say how to set ``RESULT_CREDITS`` for a longer loop.
 
 Host ring
@@ -482,7 +482,10 @@ Command sequence
 
 Read STATUS until bit 0 is 0, then read bit 1. If it is 0 the command was cut short by a ring reset and you may
 issue it again. The request, acknowledge and busy levels each pass a two-flop synchronizer, so a command without a
-table access keeps the node busy for several ``clk_ring`` cycles. A FLUSH takes about 7,000 ``clk_core`` cycles.
+table access keeps the node busy for several ``clk_ring`` cycles. From the COMMAND packet to STATUS idle, a FLUSH
+takes about 8,200 ``clk_core`` cycles when it finds nothing to clear and 12,300 when it clears ways at every bucket
+index (66 to 98 µs). Frames at the full rate raise this to 9,250 to 13,850 cycles, and frames that each learn a new
+station to as much as 14,800 (118 µs). The *FDB block specification* (Flush) counts the cycles of each step.
 LOOKUP, INSERT, DELETE and WRITE enter the core's pipeline one ``clk_core`` cycle after READ and FLUSH would, so
 their acknowledge rises one ``clk_core`` cycle later for the same traffic.
 
@@ -500,8 +503,8 @@ releases, two rising edges of its own clock after the pin rises.
      - After release
    * - ``req_ready``
      - Low
-     - Low until the init walk has ended (512 cycles of writes after the reset has ended, then 8 cycles). A request
-       can be accepted in the first cycle ``req_ready`` is high
+     - Low during the init walk. It rises with the 522nd rising edge after the one that ends the reset, so a
+       request can first be accepted at the 523rd
    * - ``req_*`` inputs
      - Ignored
      - Ignored while ``req_ready`` is low
@@ -524,8 +527,10 @@ releases, two rising edges of its own clock after the pin rises.
      - 0
 
 After a ring reset, reads are served at once. Writes to COMMAND and the operand and staged registers are dropped
-and set STATUS[4] until the core's busy level has been seen low, two more ``clk_ring`` edges after the reset has
-ended. STATUS[0] reads 1 until then, so a host that follows the command sequence never writes in that window.
+and set STATUS[4] until the core's busy level has been seen low. With the core idle and the pin rising just after
+an edge, a write whose data word is sampled at the fourth rising edge after the pin rises is dropped, and one
+sampled at the fifth is taken. STATUS[0] reads 1 until then, so a host that follows the command sequence never
+writes in that window.
 
 Where requests meet
 ===================

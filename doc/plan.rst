@@ -449,6 +449,14 @@ valid, good-parity ways on the flush port (or of every dynamic way for flush-all
 flush-clear write with age 00. Because of the wait, a learn or move queued by an older frame is in the table before
 the step reads it, and is cleared when it is on the flushed port.
 
+A step that clears nothing takes 16 cycles from its offer to the next step's offer. It reserves an entry and
+passes HSH in 2 cycles, its read passes HSH 8 cycles later and SEL 4 cycles after that, and the next step is
+offered 2 cycles later. A clear passes HSH and SEL once more and adds 8 cycles. The 512 steps therefore take
+8,192 to 12,288 cycles, and the handshake adds about 25. Frames at the full rate leave one W slot in three, which
+stretches a step to 18 or 27 cycles. A learn can also take the slot while the step reserves its entry, and a step
+waits for a learn queued in its buckets, so under learning at the full rate a step takes 28 to 29 cycles on
+average.
+
 Init walk
 ---------
 
@@ -465,8 +473,8 @@ queue holds every result still in the pipeline when intake stops. At the full ra
 the latency is 7 cycles and requests arrive 3 cycles apart.
 
 A result is loaded into the OUT register only while the credit counter is non-zero, and loading it decrements the
-counter. ``res_credit`` is registered once and then added to the counter. The counter is 4 bits wide and resets to
-``RESULT_CREDITS`` (default 2).
+counter. ``res_credit`` is registered once, and the send decision adds the registered credit to the counter in the
+same cycle, with no further stage. The counter is 4 bits wide and resets to ``RESULT_CREDITS`` (default 2).
 
 The credit window is the peak result rate times the round trip, as in Queue and Flow Control Architectures for
 Interconnection Switches, section 4.3 (Credit-Based Flow Control). The round trip counted edge by edge, for a
@@ -486,13 +494,11 @@ result on the ports in cycle v, is:
    * - v+4
      - ``res_credit`` register (crossing back)
    * - v+5
-     - Credit counter
-   * - v+6
      - OUT register launches the next result against the same credit
 
-The round trip is 6 cycles and the peak rate is one result every 3 cycles, so ``RESULT_CREDITS`` =
-ceil(6 / 3) = 2 keeps the full rate with no margin. One more register anywhere in the loop makes the round trip 7
-cycles and needs a third credit.
+The round trip is 5 cycles and the peak rate is one result every 3 cycles, so ``RESULT_CREDITS`` =
+ceil(5 / 3) = 2 keeps the full rate with one cycle of margin. Two more registers anywhere in the loop make the
+round trip 7 cycles and need a third credit.
 
 Resets
 ======
@@ -521,9 +527,10 @@ when its synchronizer releases, two rising edges of its own clock after the pin 
 After a ring reset the node serves a packet whose header arrives in the first ``clk_ring`` cycle after the reset
 has ended. When the pin rises just after an edge, that header is the word sampled at the third rising edge after
 the pin rises. Words that arrive earlier are ignored and not forwarded. The busy synchronizer resets to busy, so
-writes to the staged registers are dropped and set STATUS[4] until the core's busy level has been seen low, two
-more ``clk_ring`` edges later. Reads are served at once. After a core reset, ``req_ready`` stays low and no command
-is taken until the init walk has ended.
+writes to the staged registers are dropped and set STATUS[4] until the core's busy level has been seen low. With
+the core idle, the first write taken is one whose data word is sampled at the fifth rising edge after the pin
+rises. Reads are served at once. After a core reset, ``req_ready`` stays low and no command is taken until the init
+walk has ended.
 
 Two timing rules keep the handshake safe across resets, and both hold at 25 and 125 MHz:
 
