@@ -114,9 +114,10 @@ The lesser findings of the same review:
      - The credit loop has no margin at two credits
      - Low
      - The round trip is counted edge by edge, and ``RESULT_CREDITS`` is the round trip divided by three, rounded
-       up
-     - Bench ``workload`` against a queue manager at the stated turnaround, 3,000 cycles per 1,000 frames. Bench
-       ``credits`` with one credit held back, 6,000 cycles per 1,000 frames
+       up. Counted so, it is 5 cycles, and two credits leave one cycle of margin
+     - Bench ``workload`` against a queue manager that returns each credit in v+4, a cycle later than planned
+       (round trip 6), 3,000 cycles per 1,000 frames. Bench ``credits`` with one credit held back, 6,000 cycles
+       per 1,000 frames
    * - L-3
      - The macro read budget was given as 0.66 ns. With 5% derate on 6.59 ns it is 0.54 ns, and 0.39 ns at 0.6 ns
        clock slew
