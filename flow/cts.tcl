@@ -198,6 +198,23 @@ puts "FLOW SRAM clock pins on capture leaf nets: $hung, [expr {$hung - $copied}]
 # at the typical corner against the 150 ps limit. Register clock pins farther than CLOCK_SINK_REACH from their
 # driver are grouped by location, up to the cluster size within one cluster diameter, and each group gets a leaf
 # buffer at its centre.
+# Every register on a branch net is moved too, however near. A branch net with a register is not a trunk net, so
+# it gets neither the wide rule nor Metal4 and Metal5, and from the middle band to a channel it must then go round
+# a row of ways on the lower layers. Four such nets routed globally 1.4 to 2.0 mm long in a build of commit
+# cfcf9e0, and one of them clocked u_table_b.u_way[4] 1.1 ns late.
+proc clock_branch {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc buffer_far_sinks {reach diameter size master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -213,13 +230,14 @@ proc buffer_far_sinks {reach diameter size master_name} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    set branch [clock_branch $net]
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm SCD] eq "NULL"} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      if {$branch || abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
         lappend far [list $x $y $iterm]
       }
     }
@@ -295,6 +313,13 @@ foreach net [$block getNets] {
   }
 }
 puts "FLOW trunk nets with the wide rule: [llength $trunk_nets]"
+set mixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [net_driver $net] ne "NULL" && [clock_branch $net]} {
+    incr mixed
+  }
+}
+puts "FLOW branch nets without the wide rule: $mixed"
 
 # Legalize the tree's buffers
 global_connect
