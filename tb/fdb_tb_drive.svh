@@ -145,6 +145,7 @@
   real core_period_ns = 8.0;
   real ring_period_ns = 40.0;
   real ring_phase_ns = 1.3;
+  real ring_shift_ns = 0.0;
   bit  clocks_run = 1'b0;
 
   initial begin
@@ -159,6 +160,12 @@
     #(ring_phase_ns);
     forever begin
       #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+      // stretch one low half when a run moves the ring edges against clk_core
+      if (!clk_ring && ring_shift_ns != 0.0) begin
+        #(ring_shift_ns);
+        ring_phase_ns += ring_shift_ns;
+        ring_shift_ns = 0.0;
+      end
     end
   end
 

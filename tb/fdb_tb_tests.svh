@@ -2265,6 +2265,137 @@
     h_write(t, b, w, model.mt[t][b][w] ^ flip, response);
   endtask
 
+  // COUNTERS against frames whose two lookups each read a bad way and whose source moves
+
+  // learns, moves and parity errors ahead of the next trial's frame
+  int whole_base [3];
+
+  // Move the ring edges shift_ns later against clk_core, with the ring idle
+  task automatic ring_shift(real shift_ns);
+    ring_shift_ns = shift_ns;
+    while (ring_shift_ns != 0.0) @(posedge clk_ring);
+    @(posedge clk_ring);
+  endtask
+
+  // One COUNTERS command whose header is sampled at the ring edge four cycles ahead, and one frame from the station to
+  // itself accepted at clk_core edge offset, where edge 0 is the first after that header edge.
+  task automatic counters_whole_trial(key_t station, logic [3:0] port, int offset, output bit counted,
+                                      output bit split, output real gap_ns);
+    host_request_t request;
+    response_t response;
+    realtime header_time;
+    longint header_cycle;
+    longint accepted;
+    int id;
+    int learns;
+    int moves;
+    int errors;
+    string seen;
+    string legal;
+
+    // place the header edge and the frame
+    @(posedge clk_ring);
+    header_time = $realtime + 4 * ring_period_ns;
+    header_cycle = cycle_at(header_time);
+    gap_ns = header_time - core_period_ns * (header_cycle - 0.5);
+    id = send_frame(port, station[53:48], station[47:0], station[47:0], header_cycle + offset);
+    request = host_request(OP_COUNTERS);
+    request.use_model = 0;
+    request.target = cycle_at(header_time + ring_period_ns / 2.0);
+    host_run(request, response);
+    drain(4);
+
+    // check the timing the trial asked for
+    wait_accepted(id, accepted);
+    if (response.apply_cycle != request.target)
+      fail($sformatf("bench timing: counters-whole-frame, offset %0d: COMMAND data word in cycle %0d, not %0d", offset,
+                     response.apply_cycle, request.target));
+    if (accepted != header_cycle + offset)
+      fail($sformatf("bench timing: counters-whole-frame, offset %0d: frame accepted in cycle %0d, not %0d", offset,
+                     accepted, header_cycle + offset));
+
+    // the frame's two errors and its move are all in the response or none of them
+    learns = int'(16'(response.data[15:0] - 16'(whole_base[0])));
+    moves = int'(16'(response.data[31:16] - 16'(whole_base[1])));
+    errors = int'(16'(response.data[63:48] - 16'(whole_base[2])));
+    counted = moves == 1 && errors == 2;
+    split = learns != 0 || !counted && (moves != 0 || errors != 0);
+    if (split) begin
+      seen = $sformatf("learns %0d, moves %0d (%h) and parity errors %0d (%h)", response.data[15:0],
+                       response.data[31:16], response.data[31:16], response.data[63:48], response.data[63:48]);
+      legal = $sformatf("learns %0d with moves %0d and parity errors %0d, or %0d and %0d", 16'(whole_base[0]),
+                        16'(whole_base[1] + 1), 16'(whole_base[2] + 2), 16'(whole_base[1]), 16'(whole_base[2]));
+      fail($sformatf("counters-whole-frame, edge %0d from the header edge (%.1f ns after clk_core): %s, legal %s",
+                     offset, gap_ns, seen, legal));
+    end else if (offset < 0 && !counted) begin
+      fail($sformatf("counters-whole-frame, frame accepted %0d edges before the header edge is not counted", -offset));
+    end else if (accepted > response.done_cycle && counted) begin
+      fail($sformatf("counters-whole-frame, frame at edge %0d accepted after STATUS showed done is counted", offset));
+    end
+    whole_base[1] += 1;
+    whole_base[2] += 2;
+  endtask
+
+  task automatic counters_whole_case();
+    key_t station;
+    key_t other;
+    response_t response;
+    logic [3:0] port;
+    int bucket_a;
+    int bucket_b;
+    int t;
+    int b;
+    int w;
+    bit counted;
+    bit split;
+    real gap_ns;
+    real shift_ns;
+    string pattern;
+
+    // bad way 5 in the station's bucket of table A, then learn the station beside it
+    bucket_a = spare_bucket();
+    bucket_b = spare_bucket();
+    other = model.key_for(6'd7, bucket_a, bucket_b);
+    h_write(0, bucket_a, 5, make_entry(other, 4'd9, 1'b0) ^ 64'h1000_0000_0000_0000, response);
+    station = model.key_for(6'd7, bucket_a, bucket_b);
+    void'(learn(station, 4'd1));
+    drain(4);
+    h_read(0, bucket_a, 5, response);
+    if (!model.m_find(station, cyc, t, b, w) || parity_good(model.mt[0][bucket_a][5]))
+      fail("bench limit: counters-whole-frame station not learned beside the bad way");
+    h_plain(OP_COUNTERS, response);
+    whole_base[0] = int'(response.data[15:0]);
+    whole_base[1] = int'(response.data[31:16]);
+    whole_base[2] = int'(response.data[63:48]);
+
+    // every offset, with the header edge just after and then just before a clk_core edge
+    port = 4'd2;
+    for (int side = 0; side < 2; side++) begin
+      if (side == 1) begin
+        shift_ns = core_period_ns - 2.0 * gap_ns;
+        if (shift_ns <= 0.0) shift_ns += core_period_ns;
+        ring_shift(shift_ns);
+      end
+      pattern = "";
+      for (int offset = -12; offset <= 30; offset++) begin
+        counters_whole_trial(station, port, offset, counted, split, gap_ns);
+        pattern = {pattern, split ? "x" : counted ? "+" : "-"};
+        port = (port == 4'd2) ? 4'd1 : 4'd2;
+      end
+      $display("  header edge %.1f ns after clk_core, edges -12 to 30 in the response (+), not (-), split (x): %s",
+               gap_ns, pattern);
+    end
+
+    // all frames counted once the ring is quiet
+    h_plain(OP_COUNTERS, response);
+    if (response.data[31:16] !== 16'(whole_base[1]) || response.data[63:48] !== 16'(whole_base[2])
+        || response.data[15:0] !== 16'(whole_base[0]))
+      fail($sformatf("counters-whole-frame after the trials: learns %0d, moves %0d, parity errors %0d, not %0d %0d %0d",
+                     response.data[15:0], response.data[31:16], response.data[63:48], 16'(whole_base[0]),
+                     16'(whole_base[1]), 16'(whole_base[2])));
+    h_counters_check();
+  endtask
+
   task automatic test_parity();
     key_t keys [$];
     key_t pool [$];
@@ -2359,6 +2490,9 @@
     core_cycles(3 * 512 * 8 + 400);
     audit_spaced(keys);
     h_counters_check();
+
+    step("case counters-whole-frame: COUNTERS around a frame with two parity errors and a move, each edge near the header");
+    counters_whole_case();
   endtask
 
   task automatic audit_spaced(key_t keys [$]);
