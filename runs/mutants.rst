@@ -18,6 +18,7 @@ Commit b4b3da1 (bench of the seed fixes)      28                          18
 Commit e328294 (run signoff-mutants)          29                          18
 Commit 30a994a, hazards seed 3 for seed 7     29                          18
 Commit 2c4bced, expiry-write's bucket draw    29                          18
+Commit ca1db7e, RTL of cfcf9e0 and its case   29                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
@@ -28,7 +29,9 @@ The cases and runs behind its row are recorded in ``runs/mutants_cases.rst``. Th
 whose bench runs hazards with seed 3 in place of seed 7 (run mutants-b1, with the lock compared), gave 29 and 18
 with the same coverage and the same three survivors, mutant 20 caught by run ``hazards``. Run mutants-b2 on commit
 2c4bced, which fixes case expiry-write's draw (``runs/regress_seeds.rst``), gave the same figures, with no lock folder
-beside its checkout.
+beside its checkout. ``make mutants`` on commit ca1db7e (run mutants-c1, lock compared), whose RTL counts a frame's
+parity errors in one cycle and whose run ``parity`` adds case counters-whole-frame (``runs/counters_split.rst``),
+gave 29 and 18 with the same coverage and the same survivors. No mutant of the draw lies in the changed logic.
 
 Survivors
 ---------
