@@ -24,7 +24,7 @@ PIN       = taskset -c $(CPUS)
 OPENROAD  = $(PIN) openroad -no_init -exit
 YOSYS     = $(PIN) yosys -q
 
-.PHONY: all synth floorplan pdn place scan cts route fix finish own-checks signoff signoff-a signoff-b views md5 density density-a density-b excerpts eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
+.PHONY: all synth floorplan pdn place scan cts route fix sram_clocks finish own-checks signoff signoff-a signoff-b views md5 density density-a density-b excerpts eco own-checks-revb check-eco-moved-test early check-floorplan check-floorplan-test check-flow-test check-spef-opens-test \
   bench mutants regress formal-mutants prelayout ci model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -117,18 +117,20 @@ ROUTE_CONGESTION_ITERATIONS ?= 30
 ROUTE_SLEW_MARGIN       ?= 40
 ROUTE_CAP_MARGIN        ?= 20
 FIX_SLEW_MARGIN         ?= 17
+SRAM_CLOCK_LATE         ?= 0.3
 FILL_CELLS              ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CORNERS                 ?= slow typ fast
 MODES                   ?= func shift
 PYTHON                  ?= $(or $(PYTHON_EXE),python3)
 export CLOCK_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CLOCK_SINK_REACH
 export SETUP_REPAIR_PASSES HOLD_DELAY_CELL HOLD_DELAY_ROUNDS HOLD_DELAY_TARGET HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS
-export FILL_CELLS SIGNAL_LAYERS ROUTE_CONGESTION_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN FIX_SLEW_MARGIN
+export FILL_CELLS SIGNAL_LAYERS ROUTE_CONGESTION_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN FIX_SLEW_MARGIN SRAM_CLOCK_LATE
 SCAN_VARS  := SIGNAL_LAYERS
 CTS_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CLOCK_SINK_REACH SETUP_REPAIR_PASSES HOLD_DELAY_CELL HOLD_DELAY_ROUNDS HOLD_DELAY_TARGET HOLD_MARGIN
 ROUTE_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
   FILL_CELLS
-FIX_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS FIX_SLEW_MARGIN
+FIX_VARS   := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN FILL_CELLS FIX_SLEW_MARGIN ROUTE_CONGESTION_ITERATIONS
+SRAM_CLOCK_VARS := SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS CTS_CLUSTER_SIZE SRAM_CLOCK_LATE FILL_CELLS
 FINAL      := $(BUILD)/finish/$(DESIGN)_final
 
 # Scan chains stitched by location
@@ -161,9 +163,17 @@ $(BUILD)/fix/done: $(BUILD)/fix/inputs.sha
 
 fix: $(BUILD)/fix/done
 
+# SRAM clock pins moved to an earlier leaf net on the routed layout
+$(eval $(call stage_inputs,sram_clocks,$(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/extract.tcl scripts/spef_opens.py $(TCL_COMMON) \
+  $(FUNC_SDC),$(BUILD)/fix/done,$(SRAM_CLOCK_VARS)))
+$(BUILD)/sram_clocks/done: $(BUILD)/sram_clocks/inputs.sha
+	$(call run_stage,sram_clocks,$(OPENROAD) $(FLOW_DIR)/sram_clocks.tcl)
+
+sram_clocks: $(BUILD)/sram_clocks/done
+
 # Final database, DEF, netlist, parasitics and GDS
 $(eval $(call stage_inputs,finish,$(FLOW_DIR)/finish.tcl $(FLOW_DIR)/report.tcl scripts/stream_gds.py $(TCL_COMMON) \
-  $(FUNC_SDC),$(BUILD)/fix/done,))
+  $(FUNC_SDC),$(BUILD)/sram_clocks/done,))
 $(BUILD)/finish/done: $(BUILD)/finish/inputs.sha
 	$(call run_stage,finish,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 	$(PIN) $(PYTHON) scripts/stream_gds.py $(FINAL).def $(FINAL).gds $(BUILD)/finish/run > $(BUILD)/finish/gds.log 2>&1 \

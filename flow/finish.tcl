@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 read_kit
-read_db $::env(BUILD)/fix/$::env(DESIGN)_fix.odb
+read_db $::env(BUILD)/sram_clocks/$::env(DESIGN)_clocks.odb
 set ::clock_tree_built 1
 read_constraints
 set_rc

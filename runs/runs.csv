@@ -96,3 +96,9 @@ md5-a4,md5,,,,,,,,,signoff_a4.rst,make md5 on signoff-a4's build: every stage as
 density-a4b,density,,,,,,,,,signoff_a4.rst,make density-b on signoff-a4's revision B GDS (d08f7d4d): unfilled; every metal under its global minimum; 0 windows or layers over a maximum; figures equal density-r10b
 views-a4,views,,,,,,,,,signoff_a4.rst,make views on signoff-a4's build at 3c7c84c: both revisions' GDS LEF Liberty netlist SPEF SDC; the two abstracts the same file
 excerpts-a4,signoff,,,,,,,,,timing_excerpts.rst,make excerpts EXCERPTS_RUN=signoff-a4: worst endpoints worst setup paths and highest slews of both revisions from signoff-a4's reports; content as from rebuild-r10
+mutants-c1,bench,,,,,,,,,mutants.rst,make mutants on ca1db7e (RTL cfcf9e0 with case counters-whole-frame): 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared
+ci-2e421e1,ci,,,,,,,,,counters_split.rst,clean checkout of 2e421e1 as CI runs it on cores 12 to 14: 9 passed 0 failed in about 1030 s
+cts-c1,cts,-0.26,-0.67,-0.01,,,,,,signoff_a5.rst,closing run signoff-a5 first start at cfcf9e0 (12 threads on cores 0 to 11): 46 far-register leaf buffers; 473 trunk nets
+route-c1,route,-1.076,,,0,,,,,signoff_a5.rst,route stage of that start stopped after its repairs at global route: u_table_b.rdata late by 1.1 ns from clknet_7_17__leaf (a branch net with a register: no wide rule; 2.0 mm round a row of ways on Metal1 to Metal3); four such nets
+cts-c2,cts,-0.43,-0.85,0.00,,,,,,signoff_a5.rst,restart from cts at 96ffe3d: registers on branch nets moved to leaf buffers of their own (84 far-register buffers; 500 trunk nets)
+route-c2,route,-0.14,-2.94,-0.16,0,0,,,,signoff_a5.rst,route stage of signoff-a5 at 96ffe3d (3593 s): after its repairs at global route u_table_a.rdata of ways 1 and 4 late (trunk clknet_7_59__leaf 3.6 mm round a row of ways at global route); 0 markers

@@ -40,6 +40,7 @@ for name in groute groute_repaired route; do
   print_sum route "$build/route/${design}_$name.odb"
 done
 print_sum fix "$build/fix/${design}_fix.odb"
+print_sum sram_clocks "$build/sram_clocks/${design}_clocks.odb"
 
 # Revision A's hand-off
 final=$build/finish/${design}_final
