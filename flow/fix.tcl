@@ -163,6 +163,9 @@ while {$slew_round < 3} {
 # ended at +0.004 ns in the flow's view. A last round only sizes gates and adds hold buffers; on that run's
 # database it took the flow's view from -0.39 to -0.03 ns (``runs/signoff_a1.rst``).
 extract_apart sizing
+# Route every net globally again first. The sizing round of run signoff-a5 stopped in its first move with
+# RSZ-0074 on a net that no earlier round had touched, whose global route no longer reached both of its pins.
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 routed_round sizing {
   repair_timing -setup -setup_margin 0.1 -skip_buffering -max_buffer_percent 3
   unset_case_analysis [get_ports scan_en]
