@@ -1,0 +1,62 @@
+Closing run signoff-a5: the layout of the RTL of commit cfcf9e0
+==============================================================
+
+Commit cfcf9e0 changes the RTL (``runs/counters_split.rst``), so revision A is laid out again and revision B is
+the ECO of the new database. The run is ``make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-11 ECO_CPUS=3-14``
+in a clean clone beside the project's lock, with an empty build folder and the flow on 12 pinned threads. It was
+started three times, each time from the first stage whose script had changed. The stages before that were kept,
+since their inputs were unchanged.
+
+=====  =========  ================  ==========================================================================
+Start  Commit     First stage run   Ended
+=====  =========  ================  ==========================================================================
+1      cfcf9e0    synth             stopped by hand in the route stage, after its repairs at global route
+2      96ffe3d    cts               the fix stage stopped with RSZ-0074 in its sizing round
+3      69b3552    fix               see below
+=====  =========  ================  ==========================================================================
+
+Start 1: a branch net with a register
+-------------------------------------
+
+After the tree, setup read -0.26 ns in the flow's view (8 endpoints, the known families from ``expiry_alloc``).
+After the repairs at global route it read -1.076 ns, on 139 endpoints of ``u_table_b.rdata``. The clock of the SRAM
+``u_table_b.u_way[4]`` came 1.1 ns late::
+
+    0.334    0.062    0.135    1.919 ^ clkbuf_7_17__f_clk_core_regs/X (sg13g2_buf_16)
+             1.310    0.690    2.608 ^ clkbuf_leaf_427_clk_core_regs/A (sg13g2_buf_16)
+    0.047    0.091    0.419    3.027 ^ clkbuf_leaf_427_clk_core_regs/X (sg13g2_buf_16)
+             0.121    0.008    3.035 ^ u_table_b.u_way[4].u_ram.u_ram/A_CLK
+
+The tree builder had left one register (``cmp_word_b[47]``) on ``clknet_7_17__leaf_clk_core_regs``, a level-7 net
+that drives four leaf buffers. A net with a register is not a trunk net, so it got neither the wide rule nor
+Metal4 and Metal5. From its driver in the middle band it went east to the gap between two ways and back along the
+channel on Metal1 to Metal3, 2.0 mm at global route with 0.26 pF of wire. Four nets were of this kind (1.4 to 2.0 mm,
+nearly all on the lower layers), while no net with the wide rule had more than 194 um there. The register sat 253 um
+from its driver, inside the 300 um reach at which the far-register pass gives a register its own leaf buffer.
+
+Fix (commit 96ffe3d): every register on a branch net gets a leaf buffer of its own, however near, so every branch
+net is a trunk net. The tree stage then added 84 far-register buffers (46 before) and gave 500 nets the wide rule
+(473).
+
+Start 2: a trunk round a row of ways
+------------------------------------
+
+Setup read -0.43 ns after the tree, -0.14 ns after the repairs at global route and -0.129 ns after the fix
+stage's repair round, now on ``u_table_a.rdata`` of ways 1 and 4. The SRAMs' leaf nets hang from trunk nets in the
+middle band, and a vertical wire crosses a row of ways only in the 120 um gaps, since the ways block Metal1 to
+Metal4 and Metal5 runs east to west. The trunk ``clknet_7_59__leaf_clk_core_regs`` ran 3.6 mm at global route
+(0.41 pF), and the SRAM on its leaf was clocked 0.6 ns after the leaf of most of its read registers in the
+extracted layout. The clock tree stage chooses an SRAM's leaf by placement, before any wire is known.
+
+Fix (commit b19cecb): a new stage, ``sram_clocks``, between the fix and finish stages, moves each SRAM clock pin
+that the extracted layout clocks more than 0.3 ns after the earliest leaf of its read registers to that leaf, and
+routes the two leaf nets again. On this start's route database (outside make) it moved the pins of
+``u_table_a.u_way[1]`` (2.619 to 2.106 ns) and ``u_way[4]`` (2.623 to 2.009 ns).
+
+The fix stage of this start stopped in its sizing round::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_30989_/Y' and net '_29578_' at grid
+    (2156400, 824400): found route to 1 pins, expected 2
+
+Net ``_29578_`` had not been touched by the repair or slew rounds. Fix (commit 69b3552): every net is routed
+globally again before the sizing round.
