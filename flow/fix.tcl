@@ -162,30 +162,19 @@ while {$slew_round < 3} {
 # Routing the repair's nets again takes back some of its gain: run signoff-a1 read -0.279 ns where the repair had
 # ended at +0.004 ns in the flow's view. A last round only sizes gates and adds hold buffers; on that run's
 # database it took the flow's view from -0.39 to -0.03 ns (``runs/signoff_a1.rst``).
-# A repair can stop with RSZ-0074 on a net whose global route no longer reaches all its pins: the sizing round of
-# run signoff-a5 did so in its first move, on a net of three pins inside two routing cells that no earlier round
-# had touched, and a full global route before the round did not mend it. Such a net and its cells are left alone,
-# and the repair runs again.
-proc repair_leaving_alone {command} {
-  set left {}
-  while {[catch {tee -variable log $command} message]} {
-    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $log -> net_name] || $net_name in $left || [llength $left] >= 20} {
-      error $message
-    }
-    lappend left $net_name
-    set net [get_nets $net_name]
-    set_dont_touch $net
-    foreach pin [get_pins -of_objects $net] {
-      set_dont_touch [get_cells -of_objects $pin]
-    }
-  }
-  puts "FLOW nets left alone after RSZ-0074: [llength $left] $left"
-}
+# The round's parasitics are placement estimates under the extraction, as in the ECO (see eco.tcl), so that a
+# resized cell's nets are estimated from placement. With the incremental global route as their source, the round
+# of run signoff-a5 stopped in its first move with RSZ-0074, on a net of three pins in two routing cells whose
+# global route reached only one of them.
 extract_apart sizing
 routed_round sizing {
-  repair_leaving_alone {repair_timing -setup -setup_margin 0.1 -skip_buffering -max_buffer_percent 3}
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/sizing_$corner.spef
+  }
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -max_buffer_percent 3
   unset_case_analysis [get_ports scan_en]
-  repair_leaving_alone {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3}
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
   set_case_analysis 0 [get_ports scan_en]
 }
 
