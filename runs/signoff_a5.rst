@@ -4,7 +4,7 @@ Closing run signoff-a5: the layout of the RTL of commit cfcf9e0
 Commit cfcf9e0 changes the RTL (``runs/counters_split.rst``), so revision A is laid out again and revision B is
 the ECO of the new database. The run is ``make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-11 ECO_CPUS=3-14``
 in a clean clone beside the project's lock, with an empty build folder and the flow on 12 pinned threads. It was
-started three times, each time from the first stage whose script had changed. The stages before that were kept,
+started five times, each time from the first stage whose script had changed. The stages before that were kept,
 since their inputs were unchanged.
 
 =====  =========  ================  ==========================================================================
@@ -12,7 +12,9 @@ Start  Commit     First stage run   Ended
 =====  =========  ================  ==========================================================================
 1      cfcf9e0    synth             stopped by hand in the route stage, after its repairs at global route
 2      96ffe3d    cts               the fix stage stopped with RSZ-0074 in its sizing round
-3      69b3552    fix               see below
+3      69b3552    fix               the same stop, after a full global route before the round
+4      be9fb37    fix               the same stop on a second net, after the first was left alone
+5      69e2a3f    fix               see below
 =====  =========  ================  ==========================================================================
 
 Start 1: a branch net with a register
@@ -58,5 +60,10 @@ The fix stage of this start stopped in its sizing round::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_30989_/Y' and net '_29578_' at grid
     (2156400, 824400): found route to 1 pins, expected 2
 
-Net ``_29578_`` had not been touched by the repair or slew rounds. Fix (commit 69b3552): every net is routed
-globally again before the sizing round.
+Net ``_29578_`` has three pins within two routing cells, and the repair and slew rounds had not touched it. A full
+global route before the round (commit 69b3552, start 3) did not mend it, and the round stopped on the same net.
+With that net and its cells set dont_touch and the repair run again (commit be9fb37, start 4), it stopped on
+``_29573_`` and then on ``_29573_`` again once that was left alone. The round took its parasitics from the
+incremental global route, which builds a route tree for each net that a move changes. The ECO's rounds take
+placement estimates under the extraction instead (``flow/eco.tcl``), and have never stopped so. Fix (commit
+69e2a3f): the sizing round does the same.
