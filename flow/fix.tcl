@@ -162,17 +162,16 @@ while {$slew_round < 3} {
 # Routing the repair's nets again takes back some of its gain: run signoff-a1 read -0.279 ns where the repair had
 # ended at +0.004 ns in the flow's view. A last round only sizes gates and adds hold buffers; on that run's
 # database it took the flow's view from -0.39 to -0.03 ns (``runs/signoff_a1.rst``).
-# The round's parasitics are placement estimates under the extraction, as in the ECO (see eco.tcl), so that a
-# resized cell's nets are estimated from placement. With the incremental global route as their source, the round
-# of run signoff-a5 stopped in its first move with RSZ-0074, on a net of three pins in two routing cells whose
-# global route reached only one of them.
+# The round removes and clones no cell, and its parasitics are placement estimates under the extraction, as in the
+# ECO (see eco.tcl). In run signoff-a5 its first move stopped with RSZ-0074 on a net of three pins in two routing
+# cells, between two buffers, whose global route reached only one of them.
 extract_apart sizing
 routed_round sizing {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(STAGE_DIR)/sizing_$corner.spef
   }
-  repair_timing -setup -setup_margin 0.1 -skip_buffering -max_buffer_percent 3
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -max_buffer_percent 3
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 -max_buffer_percent 3
   set_case_analysis 0 [get_ports scan_en]
