@@ -102,3 +102,8 @@ cts-c1,cts,-0.26,-0.67,-0.01,,,,,,signoff_a5.rst,closing run signoff-a5 first st
 route-c1,route,-1.076,,,0,,,,,signoff_a5.rst,route stage of that start stopped after its repairs at global route: u_table_b.rdata late by 1.1 ns from clknet_7_17__leaf (a branch net with a register: no wide rule; 2.0 mm round a row of ways on Metal1 to Metal3); four such nets
 cts-c2,cts,-0.43,-0.85,0.00,,,,,,signoff_a5.rst,restart from cts at 96ffe3d: registers on branch nets moved to leaf buffers of their own (84 far-register buffers; 500 trunk nets)
 route-c2,route,-0.14,-2.94,-0.16,0,0,,,,signoff_a5.rst,route stage of signoff-a5 at 96ffe3d (3593 s): after its repairs at global route u_table_a.rdata of ways 1 and 4 late (trunk clknet_7_59__leaf 3.6 mm round a row of ways at global route); 0 markers
+fix-c2,fix,-0.211,-4.3,,,,,,,signoff_a5.rst,fix stage of signoff-a5 start 2 (96ffe3d): repair round -0.129 ns (u_table_a.rdata); slew round 1 left 0 misses; sizing round stopped with RSZ-0074 on net _29578_
+fix-c3,fix,-0.211,-4.3,,,,,,,signoff_a5.rst,start 3 (69b3552): full global route before the sizing round; the same RSZ-0074 on _29578_
+fix-c4,fix,-0.164,-3.6,,,,,,,signoff_a5.rst,start 4 (be9fb37): _29578_ and its cells left alone; RSZ-0074 on _29573_ twice; stopped
+fix-c5,fix,-0.211,-4.3,,,,,,,signoff_a5.rst,start 5 (69e2a3f): placement estimates under the extraction; the same RSZ-0074 on _29578_
+ci-69e2a3f,ci,,,,,,,,,signoff_a5.rst,clean checkout of 69e2a3f as CI runs it on cores 12 to 14: 9 passed 0 failed; steps 979 s

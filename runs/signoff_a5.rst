@@ -4,7 +4,7 @@ Closing run signoff-a5: the layout of the RTL of commit cfcf9e0
 Commit cfcf9e0 changes the RTL (``runs/counters_split.rst``), so revision A is laid out again and revision B is
 the ECO of the new database. The run is ``make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-11 ECO_CPUS=3-14``
 in a clean clone beside the project's lock, with an empty build folder and the flow on 12 pinned threads. It was
-started five times, each time from the first stage whose script had changed. The stages before that were kept,
+started six times, each time from the first stage whose script had changed. The stages before that were kept,
 since their inputs were unchanged.
 
 =====  =========  ================  ==========================================================================
@@ -14,7 +14,8 @@ Start  Commit     First stage run   Ended
 2      96ffe3d    cts               the fix stage stopped with RSZ-0074 in its sizing round
 3      69b3552    fix               the same stop, after a full global route before the round
 4      be9fb37    fix               the same stop on a second net, after the first was left alone
-5      69e2a3f    fix               see below
+5      69e2a3f    fix               the same stop on ``_29578_``, with the ECO's parasitics
+6      b5a0f50    fix               see below
 =====  =========  ================  ==========================================================================
 
 Start 1: a branch net with a register
@@ -65,5 +66,8 @@ global route before the round (commit 69b3552, start 3) did not mend it, and the
 With that net and its cells set dont_touch and the repair run again (commit be9fb37, start 4), it stopped on
 ``_29573_`` and then on ``_29573_`` again once that was left alone. The round took its parasitics from the
 incremental global route, which builds a route tree for each net that a move changes. The ECO's rounds take
-placement estimates under the extraction instead (``flow/eco.tcl``), and have never stopped so. Fix (commit
-69e2a3f): the sizing round does the same.
+placement estimates under the extraction instead (``flow/eco.tcl``), and have never stopped so. With the same
+parasitics in the sizing round (commit 69e2a3f, start 5) it stopped again on ``_29578_``, which joins the buffers
+``rebuffer13712`` and ``load_slew7968`` to their driver. The round's only moves that change connectivity are buffer
+removal and gate cloning, and the ECO's setup repair already runs without buffer removal. Fix (commit b5a0f50,
+start 6): the sizing round sizes gates and swaps pins only, on the ECO's parasitics.
