@@ -71,3 +71,42 @@ parasitics in the sizing round (commit 69e2a3f, start 5) it stopped again on ``_
 ``rebuffer13712`` and ``load_slew7968`` to their driver. The round's only moves that change connectivity are buffer
 removal and gate cloning, and the ECO's setup repair already runs without buffer removal. Fix (commit b5a0f50,
 start 6): the sizing round sizes gates and swaps pins only, on the ECO's parasitics.
+
+Start 6: through the fix stage
+------------------------------
+
+The sizing round sized 21 gates and swapped pins on 21, from -0.211 to -0.164 ns in its own view, and added 11 hold
+buffers. The fix stage ended in 4,434 s with 0 markers, no open net and three antenna rounds::
+
+    FLOW sizing round on the routed layout: 64 cells added, resized or moved, 0 removed, 163 nets routed again
+    FLOW antenna repair rounds on the routed wires: 3
+    FLOW open nets routed again in 0 rounds, open at the end: 0
+    FLOW detailed route markers after the repair: 0
+
+    wns max -0.20
+    tns max -5.66
+    wns min 0.00
+    tns min 0.00
+
+The ``sram_clocks`` stage then found the same two late pins as on start 2's database::
+
+    FLOW u_table_a.u_way\[1\].u_ram.u_ram/A_CLK on clknet_leaf_130_clk_core_regs at 2.694 ns, moves to clknet_leaf_242_clk_core_regs at 2.119 ns
+    FLOW u_table_a.u_way\[4\].u_ram.u_ram/A_CLK on clknet_leaf_133_clk_core_regs at 2.711 ns, moves to clknet_leaf_240_clk_core_regs at 2.025 ns
+
+=========================================  ============  =================================================
+Point, flow's view (slow corner)           Setup (ns)    Worst endpoints
+=========================================  ============  =================================================
+Start 1, after repairs at global route     -1.076        ``u_table_b.rdata``, 139 endpoints
+Start 2, after repairs at global route     -0.14         ``u_table_a.rdata`` of ways 1 and 4
+Start 2, after the fix stage's repair      -0.129        ``u_table_a.rdata[317]``
+Start 6, after the sizing round's repair   -0.164        ``u_table_a.rdata[317]``
+Start 6, after the fix stage               -0.20         not read
+=========================================  ============  =================================================
+
+Not run
+-------
+
+The record ends while the ``sram_clocks`` stage of start 6 was routing the two moved pins. Its result, the finish
+stage, revision A's sign-off, revision B's ECO and sign-off, and every hand-off step of the new layout did not run.
+The endpoints behind the fix stage's -0.20 ns were not read. Sign-off reads about 0.1 ns better than the flow's
+view on the same database (``runs/rebuild_r10.rst``), but no sign-off figure of this layout exists.

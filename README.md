@@ -17,9 +17,33 @@ and the age macros at the band's east end.
 
 ## Status
 
-Both revisions are signed off. Release 1.1 is commit 3c7c84c, and release 1.0, commit 64b7d71, stays buildable from its
-commit. Revision A as taped out is that of release 1.0, and release 1.1 rebuilds it byte for byte: the same final
-database (`9bdc9f88ea23d1107eb12bdd6706b20a`) as run rebuild-r10, which reproduced release 1.0's sign-off figures.
+The RTL of the main branch is not signed off. Commit cfcf9e0 mends a fault of the COUNTERS command, which could
+return a frame's destination parity error without its source error, learn or move (`runs/counters_split.rst`).
+That changes the RTL, so revision A is being laid out again and revision B made again as the ECO of the new
+database, in closing run signoff-a5 (`runs/signoff_a5.rst`). Its sixth start, at commit b5a0f50, passed
+the fix stage (4,434 s, 0 markers, no open net) with setup at -0.20 ns and hold at 0.00 ns in the flow's view, and
+was routing the two SRAM clock pins that the `sram_clocks` stage moved when this record was written. Revision A's
+sign-off, revision B's ECO and its sign-off had not run.
+
+Release 1.1, commit 3c7c84c, is the last release whose two revisions are signed off. Its RTL has the COUNTERS
+fault. Release 1.0, commit 64b7d71, stays buildable from its commit. Revision A of release 1.1 is that of release
+1.0, and release 1.1 rebuilds it byte for byte: the same final database (`9bdc9f88ea23d1107eb12bdd6706b20a`) as run
+rebuild-r10, which reproduced release 1.0's sign-off figures.
+
+Since release 1.1:
+
+- The RTL (commit cfcf9e0): a frame's destination parity error is held one cycle and counted with its source
+  lookup's counts. Bench case counters-whole-frame (run `parity`) fails on the RTL before it and passes after.
+- The documents: the credit round trip is 5 cycles, FLUSH takes 8,200 to 12,300 cycles and more under traffic,
+  the first request after a core reset is accepted at the 523rd edge, and the interface states the points that
+  it left open about ordering, FLUSH, group keys, locked registers, settings and expiries.
+- The flow: the clock tree stage gives every register on a branch net a leaf buffer of its own (commit 96ffe3d),
+  the new stage `sram_clocks` moves an SRAM clock pin that routing left late to an earlier leaf of its read
+  registers (commit b19cecb), and the fix stage's sizing round removes and clones no cell and repairs on
+  placement estimates under the extraction (commits 69e2a3f and b5a0f50). The flow runs on 12 pinned threads.
+- After the release, commit 2c4bced fixes a fault of the bench's case expiry-write (below).
+
+Release 1.1, for reference:
 
 - Closing run signoff-a4: one `make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-7 ECO_CPUS=8-14` from a clean
   clone of commit 3c7c84c with an empty build folder, started after every script of the release was committed. No
@@ -72,6 +96,10 @@ Release 1.0, for reference:
 Revision A's database in release 1.0 is byte for byte that of the earlier closing run signoff-a2. Revision B is
 the ECO of that database in three rounds (ECO run eco-a10 in signoff-a3).
 
+The table gives release 1.1's figures, whose RTL is that of commit 3cf0fc4. The bench rows hold for the RTL of
+commit cfcf9e0 too (run mutants-c1 and CI of commit 69e2a3f), and the layout rows are to be measured again in
+closing run signoff-a5.
+
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Throughput, cycles per 1,000 frames, every frame learning | 3,000 | 3,000 | same RTL | signoff-a4 `bench` |
@@ -112,11 +140,17 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and
   integration notes for both revisions (`doc/integration.rst`).
 - Python reference model and two Murphi models (`make model`, outside CI).
-- Full RTL at full size, frozen at commit 3cf0fc4 after the SEL stage and pending queue were formed a cycle
-  earlier from registers (`doc/plan.rst`, RTL freeze; reviewed in `doc/design_review.rst`, rows S-1 to S-8).
+- Full RTL at full size, frozen at commit cfcf9e0, whose change counts a frame's parity errors in one cycle, after
+  the freeze at commit 3cf0fc4 that formed the SEL stage and pending queue a cycle earlier from registers
+  (`doc/plan.rst`, RTL freeze; reviewed in `doc/design_review.rst`, rows S-1 to S-8).
+- The COUNTERS fault: a response holds all of a frame's counts or none, and bench case counters-whole-frame
+  sweeps the frame's acceptance from 12 cycles before the COMMAND header's edge to 30 after it, at two phases of
+  that edge (`runs/counters_split.rst`).
 - The flow from RTL to GDS, with the flow's estimates and extractions at sign-off's corner capacitance and via
   resistance (`runs/correlation_f5.rst`), and a routed repair in rounds that buffers the drivers of nets left over
-  the slew limit and ends with a sizing round.
+  the slew limit and ends with a sizing round. A stage after it moves an SRAM clock pin that routing left late to
+  an earlier leaf of its read registers (`flow/sram_clocks.tcl`); it has run on a routed database outside make, and
+  not yet in a closing run.
 - Revision A's sign-off: setup at the slow corner from -1.228 ns on 154 endpoints (signoff-f5) through -0.279 ns
   on 2 (signoff-a1) to +0.050 ns (signoff-a2, signoff-a3, signoff-a4); slew misses from 40 pins to 18 to none.
 - Revision B: the ECO as a scripted stage (`make eco`) that repairs slew, setup and hold in rounds on the routed
@@ -132,6 +166,21 @@ Closed:
   (`runs/rebuild_r10.rst`).
 
 Open:
+- Neither revision of the RTL of commit cfcf9e0 is signed off. Closing run signoff-a5 is recorded in
+  `runs/signoff_a5.rst` as far as it ran. It reached the `sram_clocks` stage of
+revision A at commit b5a0f50. Revision A's sign-off, revision B's ECO and sign-off, the record in
+`runs/signoff.csv`, the release runs, views, MD5 sums, density and excerpts of the new layout have not run, so the
+table above and the integration notes still give release 1.1's figures. The flow's view after the fix stage
+(-0.20 ns) includes the two late SRAM clocks that the `sram_clocks` stage moves, and no sign-off figure exists
+yet for the new layout.
+- The bench takes the design with its default parameters only. `PENDING_DEPTH` 32, `RESULT_CREDITS` 15 and
+  `NODE_ID` 15 were run against case counters-whole-frame by hand, outside the repository.
+- The FLUSH times under frame traffic and the credit round trip in the interface were measured by simulations
+  outside the repository, and no bench run measures them. The FLUSH step counts are derived in the *FDB block
+  specification* (Flush).
+- An expiry formed between a learn's HSH and its SEL is not in that learn's held set, so with a bad-parity way
+  whose age code is not 00 the learn could choose a way that a live expiry is about to clear. This is argued from
+  the RTL, and no test covers it.
 - Three mutant survivors (`runs/mutants.rst`). Mutant 16 is proved harmless at the pending unit's ports by `make
   formal-mutants` but survives in sign-off's count. Mutant 94 is argued, not proved, since the unit's own outputs
   differ. Mutant 108 is argued, not proved, to change no output, since no frame or host command can take entry 18
@@ -171,7 +220,9 @@ empty HOME, `FLOW_CPUS=0-3`), with ImageMagick removed and the machine's other `
 install step installed `imagemagick` from Debian ("CI install: ImageMagick's convert is missing, installing
 imagemagick", then "CI install PASS"), and the run ended "9 passed, 0 failed" in 598 s. A clean checkout of commit
 ec62796, whose bench holds the fix of case expiry-write, ran the same way on cores 8 to 11 and ended "9 passed, 0
-failed" in 691 s. The later commits change documents and run records only.
+failed" in 691 s. A clean checkout of commit 69e2a3f, whose RTL, bench and flow are those of the main branch, ran
+the same way on cores 12 to 14 and ended "9 passed, 0 failed", its steps taking 979 s. The later commits change
+documents, run records and the fix stage's sizing round, which CI does not run.
 
 | Target | Does |
 |---|---|
