@@ -72,6 +72,11 @@ parasitics in the sizing round (commit 69e2a3f, start 5) it stopped again on ``_
 removal and gate cloning, and the ECO's setup repair already runs without buffer removal. Fix (commit b5a0f50,
 start 6): the sizing round sizes gates and swaps pins only, on the ECO's parasitics.
 
+A trial of the other cure, choosing the SRAM's leaf in the tree stage by the clock wire from the leaf buffer's
+parent as well, ran from start 2's scan database on three cores and was stopped in its route stage, before its
+repairs at global route, to free the cores. Its first global route read -0.78 ns against -2.12 ns for start 2 at
+the same point, where both still carry unrepaired slews. That change is not in the flow.
+
 Start 6: through the fix stage
 ------------------------------
 
