@@ -1,10 +1,11 @@
-# FDB SRAM clock pins on the routed layout
+# FDB late clock pins on the routed layout
 #
 # The clock tree stage hangs each SRAM clock pin on a leaf net of its read registers, chosen by placement. Once
 # routed, a trunk from the middle band to a channel can run round a row of ways, and the SRAM on its leaf is
 # then clocked well after its read registers. Its read path, 6.8 ns of the macro's 8 ns cycle at the slow corner,
 # misses setup by the difference. Here each such pin moves to the read registers' leaf net that the extracted
-# layout clocks first, and only the two nets whose pins changed are routed again.
+# layout clocks first, a leaf buffer behind such a trunk moves to a nearby trunk, and only the nets whose pins
+# changed are routed again, with the nets of the non-default rule.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -115,6 +116,82 @@ foreach macro [$block getInsts] {
 }
 puts "FLOW SRAM clock pins to move: [llength $moves]"
 
+# Choose the new trunk net of each late leaf buffer
+# Routing can also lead a trunk net round a row of ways, and every register below its leaf buffers is then
+# clocked late by as much, which breaks the skew limit. A leaf buffer whose input is clocked more than
+# SRAM_CLOCK_LATE ns after the median leaf buffer moves to the nearest trunk net whose leaf buffers are all
+# clocked that much earlier and that has room under the fanout limit.
+set trunk_loads [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set input [$inst findITerm A]
+    dict lappend trunk_loads [[$input getNet] getName] $input
+  }
+}
+set arrivals {}
+set fanout [dict create]
+set only_leaves [dict create]
+dict for {name inputs} $trunk_loads {
+  foreach input $inputs {
+    lappend arrivals [clock_arrival $input]
+  }
+  set loads 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  dict set fanout $name $loads
+  dict set only_leaves $name [expr {$loads == [llength $inputs]}]
+}
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+puts "FLOW leaf buffers: [llength $arrivals], median clock arrival at their inputs [format %.3f $median] ns"
+
+set leaf_moves 0
+dict for {name inputs} $trunk_loads {
+  foreach input $inputs {
+    set arrival [clock_arrival $input]
+    if {$arrival - $median <= $::env(SRAM_CLOCK_LATE)} {
+      continue
+    }
+    lassign [[$input getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {other other_inputs} $trunk_loads {
+      if {$other eq $name || [dict get $fanout $other] >= $::env(CTS_CLUSTER_SIZE) \
+          || ![dict get $only_leaves $other]} {
+        continue
+      }
+      set early 1
+      set distance -1
+      foreach load $other_inputs {
+        if {[clock_arrival $load] > $arrival - $::env(SRAM_CLOCK_LATE)} {
+          set early 0
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        set to_load [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance < 0 || $to_load < $distance} {
+          set distance $to_load
+        }
+      }
+      if {$early && ($best eq "" || $distance < $best_distance)} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set line "FLOW [pin_name $input] on $name at [format %.3f $arrival] ns"
+    if {$best ne ""} {
+      lappend moves [list $input [$block findNet $name] [$block findNet $best]]
+      dict incr fanout $best
+      dict incr fanout $name -1
+      incr leaf_moves
+      append line ", moves to $best, [format %.0f [expr {$best_distance / 1000.0}]] um off"
+    }
+    puts $line
+  }
+}
+puts "FLOW leaf buffers to move: $leaf_moves"
+
 # Move the pins and route their nets again
 # Fill is taken out, so that antenna diodes find room, and placed again at the end.
 if {[llength $moves] > 0} {
@@ -133,6 +210,30 @@ if {[llength $moves] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+
+  # Remove each trunk buffer left without loads, and route its input net again
+  set removed 0
+  dict for {net_name net} $touched {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set buffer [[net_driver $net] getInst]
+    set parent [[$buffer findITerm A] getNet]
+    if {[$parent getWire] ne "NULL"} {
+      odb::dbWire_destroy [$parent getWire]
+    }
+    puts "FLOW [$buffer getName] removed, its input net [$parent getName] routed again"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "FLOW trunk buffers removed: $removed"
   puts "FLOW nets routed again: [dict size $touched], and with a non-default rule: [destroy_rule_wires]"
   global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -188,7 +289,7 @@ write_db $reports/$::env(DESIGN)_clocks.odb
 extract_apart after
 summary $reports/summary.rpt
 foreach move $moves {
-  lassign $move iterm old_net new_net
+  set iterm [lindex $move 0]
   puts "FLOW [pin_name $iterm] now at [format %.3f [clock_arrival $iterm]] ns"
 }
 check_antennas -report_file $reports/antenna.rpt
