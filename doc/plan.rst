@@ -675,6 +675,13 @@ The two parts take 2.8 ns and leave 0.2 ns of the insertion budget. The macro cl
 capture flops and are not led, because the read path closes without a lead. ``clk_ring`` has a small tree of its
 own at the south.
 
+Routing can lead a clock net from the middle band round a row of ways, because vertical wires cross a row only in
+the 120 um gaps. The ``sram_clocks`` stage mends such nets on the routed database after the fix stage. An SRAM
+clock pin that is clocked more than 0.3 ns after the earliest leaf of its read registers moves to that leaf. A leaf
+buffer that is clocked more than 0.3 ns after the median leaf buffer moves to the nearest trunk net that has room
+under the fanout limit and earlier loads, and a trunk buffer left without loads is removed. Only the changed nets
+and the nets of the wide rule are routed again.
+
 Power
 =====
 
