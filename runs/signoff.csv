@@ -2,20 +2,20 @@ name,figure,value
 fdb,bench_cycles_per_kframe,3000
 fdb,bench_cycles_per_kframe_one_credit,6000
 fdb,bench_result_latency_cycles,7
-fdb,cell_area_um2,873189
+fdb,cell_area_um2,879556
 fdb,core_area_um2,5.42538e+06
 fdb,die_area_um2,5.52979e+06
 fdb,die_aspect_ratio,1.59232
-fdb,excepted_endpoints,3652
+fdb,excepted_endpoints,3660
 fdb,exceptions,16
-fdb,hold_slack_ns,0.048741
+fdb,hold_slack_ns,0.062658
 fdb,max_delays_ns,28
 fdb,period_ns,8
-fdb,power_mw,86.352
-fdb,setup_slack_ns,0.050362
-fdb,synth_cells,36933
-fdb,timed_endpoints,28722
-fdb,wire_length_um,4.88345e+06
+fdb,power_mw,87.4847
+fdb,setup_slack_ns,0.046847
+fdb,synth_cells,36743
+fdb,timed_endpoints,28736
+fdb,wire_length_um,4.93805e+06
 fdb_revb,bench_cycles_per_kframe,3000
 fdb_revb,bench_cycles_per_kframe_one_credit,6000
 fdb_revb,bench_result_latency_cycles,7
