@@ -107,3 +107,16 @@ fix-c3,fix,-0.211,-4.3,,,,,,,signoff_a5.rst,start 3 (69b3552): full global route
 fix-c4,fix,-0.164,-3.6,,,,,,,signoff_a5.rst,start 4 (be9fb37): _29578_ and its cells left alone; RSZ-0074 on _29573_ twice; stopped
 fix-c5,fix,-0.211,-4.3,,,,,,,signoff_a5.rst,start 5 (69e2a3f): placement estimates under the extraction; the same RSZ-0074 on _29578_
 ci-69e2a3f,ci,,,,,,,,,signoff_a5.rst,clean checkout of 69e2a3f as CI runs it on cores 12 to 14: 9 passed 0 failed; steps 979 s
+fix-c6,fix,-0.20,-5.66,0.00,,0,,,,signoff_a5.rst,start 6 (b5a0f50): sizing round sized 21 gates and swapped pins on 21; 4434 s; 0 markers; no open net; three antenna rounds
+sram-c7,sram_clocks,-0.09,-0.16,0.00,,0,,,,signoff_a5.rst,start 7 (d7a6213): the two SRAM pins of table A's ways 1 and 4 moved; own clock_tree then failed on skew 0.808 ns (27 registers behind trunk clknet_7_59__leaf at 2.65 to 2.72 ns); stopped by hand
+sram-c8,sram_clocks,-0.09,-0.16,0.00,,0,,,,signoff_a5.rst,start 8 (adc4420): the two SRAM pins and the five leaf buffers of clknet_7_59__leaf moved; clkbuf_7_59 removed; 554 s; 0 markers; own clock_tree skew 0.452 ns
+signoff-a5,signoff,0.047,,0.063,,0,879556,52.67,,signoff_a5.rst,closing run signoff-a5 start 8 at adc4420 (clone beside the lock): revision A SIGNOFF PASS fdb 29 passed; lock compared; record written (commit 7fdea33)
+eco-c8,eco,-0.009,,0.040,,0,885313,52.78,,signoff_a5.rst,ECO stage of signoff-a5 start 8: three rounds (round 1 -0.433 ns, round 2 -0.191, round 3 -0.009 in the stage's view); 0 slew and load pins; 363 added 213 resized 104 moved (0.210%); 5721 s
+ci-adc4420,ci,,,,,,,,,signoff_a5.rst,clean checkout of adc4420 as CI runs it on cores 12 to 14 beside the closing run: 9 passed 0 failed; steps 1158 s
+signoff-b5,signoff,0.071,,0.069,,0,885313,52.78,,signoff_a5.rst,closing run signoff-a5 start 8 revision B: SIGNOFF PASS fdb_revb 30 passed (frozen 6 of 6; moved 0.210%); lock compared; record written (commit 055266d)
+release-a5,signoff,0.047,,0.063,,0,879556,52.67,,signoff_a5.rst,signoff run fdb --release on signoff-a5's build in a clean checkout of 7fdea33 beside the lock (cores 0 to 2): SIGNOFF PASS fdb 30 passed; lock compared; record 19 of 19; drc 590 rules
+views-a5,views,,,,,,,,,signoff_a5.rst,make views on signoff-a5's build at adc4420: both revisions' GDS LEF Liberty netlist SPEF SDC
+md5-a5,md5,,,,,,,,,signoff_a5.rst,make md5 on signoff-a5's build: final database A 455f2652 (as the sram_clocks stage) B 1507dd5b; GDS A 9c1a8089 B e1346e60
+excerpts-a5,signoff,,,,,,,,,timing_excerpts.rst,make excerpts EXCERPTS_RUN=signoff-a5: worst endpoints worst setup paths and highest slews of both revisions from signoff-a5's reports
+density-a5a,density,,,,,,,,,signoff_a5.rst,make density-a on signoff-a5's revision A GDS (9c1a8089): unfilled; every metal under its global minimum; 0 windows or layers over a maximum
+release-b5,signoff,0.071,,0.069,,0,885313,52.78,,signoff_a5.rst,signoff run fdb_revb --release on signoff-a5's build in a clean checkout of 055266d beside the lock (cores 0 to 6): SIGNOFF PASS fdb_revb 31 passed; lock compared; record 20 of 20; drc 590 rules
