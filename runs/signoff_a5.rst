@@ -4,7 +4,7 @@ Closing run signoff-a5: the layout of the RTL of commit cfcf9e0
 Commit cfcf9e0 changes the RTL (``runs/counters_split.rst``), so revision A is laid out again and revision B is
 the ECO of the new database. The run is ``make -j2 signoff SIGNOFF_FLAGS=--record FLOW_CPUS=0-11 ECO_CPUS=3-14``
 in a clean clone beside the project's lock, with an empty build folder and the flow on 12 pinned threads. It was
-started six times, each time from the first stage whose script had changed. The stages before that were kept,
+started eight times, each time from the first stage whose script had changed. The stages before that were kept,
 since their inputs were unchanged.
 
 =====  =========  ================  ==========================================================================
@@ -15,9 +15,9 @@ Start  Commit     First stage run   Ended
 3      69b3552    fix               the same stop, after a full global route before the round
 4      be9fb37    fix               the same stop on a second net, after the first was left alone
 5      69e2a3f    fix               the same stop on ``_29578_``, with the ECO's parasitics
-6      b5a0f50    fix               stopped in the ``sram_clocks`` stage by the end of a work session
+6      b5a0f50    fix               stopped in the ``sram_clocks`` stage with every run on the machine
 7      d7a6213    sram_clocks       stopped by hand after revision A's own ``clock_tree`` check failed
-8      adc4420    sram_clocks       see below
+8      adc4420    sram_clocks       both revisions signed off (see below)
 =====  =========  ================  ==========================================================================
 
 Start 1: a branch net with a register
