@@ -154,8 +154,10 @@ Open:
   limitations in `doc/interface.rst`).
 - Revision B's setup margin is thin. The ECO's own view (the flow's Liberty on the same extraction, about 0.1 ns
   more pessimistic than sign-off) ended at -0.009 ns after its third round, having read -0.433 and -0.191 ns after
-  the first two, since its repairs judge new and changed nets on placement estimates. Sign-off reads +0.071 ns for revision B
-  and +0.047 ns for revision A.
+  the first two. Its setup repair of round 2 put `u_pending.rq_port[3]` at +0.018 ns on placement estimates for
+  the nets it changed, and the routed round read -0.191 ns there; the estimates are the likely cause, which was
+  reasoned from these figures and not traced further. Sign-off reads +0.071 ns for revision B and +0.047 ns for
+  revision A.
 - The drc check of sign-off does not check density in any run ("density was not checked"), and in the release runs
   it leaves out the kit's extra rules ("a release of over 10,000 cells": 590 rules against 862 in the closing run).
   Density is measured outside sign-off (`make density`); the block is delivered unfilled, under every minimum and
