@@ -121,3 +121,4 @@ excerpts-a5,signoff,,,,,,,,,timing_excerpts.rst,make excerpts EXCERPTS_RUN=signo
 density-a5a,density,,,,,,,,,signoff_a5.rst,make density-a on signoff-a5's revision A GDS (9c1a8089): unfilled; every metal under its global minimum; 0 windows or layers over a maximum
 release-b5,signoff,0.071,,0.069,,0,885313,52.78,,signoff_a5.rst,signoff run fdb_revb --release on signoff-a5's build in a clean checkout of 055266d beside the lock (cores 0 to 6): SIGNOFF PASS fdb_revb 31 passed; lock compared; record 20 of 20; drc 590 rules
 density-a5b,density,,,,,,,,,signoff_a5.rst,make density-b on signoff-a5's revision B GDS (e1346e60): unfilled; every metal under its global minimum; 0 windows or layers over a maximum
+ci-d1ef935,ci,,,,,,,,,signoff_a5.rst,clean checkout of d1ef935 as CI runs it on cores 0 to 7: 9 passed 0 failed; steps 930 s
