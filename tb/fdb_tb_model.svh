@@ -626,6 +626,8 @@ class fdb_model;
     host_exp_t expect_result;
     m_purge(t, b, now);
     expect_result = host_exp_none();
+    expect_result.found = 0;
+    expect_result.full = 0;
     expect_result.data_known = !bucket_uncertain(t, b, now);
     expect_result.data = mt[t][b][w];
     expect_result.place_known = 1;
@@ -636,6 +638,8 @@ class fdb_model;
   function host_exp_t m_write(int t, int b, int w, word_t data, longint now);
     host_exp_t expect_result;
     expect_result = host_exp_none();
+    expect_result.found = 0;
+    expect_result.full = 0;
     mt[t][b][w] = data;
     mlo[t][b][w] = now;
     mhi[t][b][w] = now + HOST_SLACK;
@@ -646,6 +650,8 @@ class fdb_model;
   function host_exp_t m_flush(logic [3:0] port, bit flush_all, longint now);
     host_exp_t expect_result;
     expect_result = host_exp_none();
+    expect_result.found = 0;
+    expect_result.full = 0;
     for (int t = 0; t < 2; t++)
       for (int b = 0; b < 512; b++) begin
         m_purge(t, b, now);

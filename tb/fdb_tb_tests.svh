@@ -1395,6 +1395,54 @@
     audit(stations);
   endtask
 
+  task automatic answer_check(string name, response_t response);
+    if (response.status[2] || response.status[3])
+      fail($sformatf("%s: found %b full %b, expected 0 and 0", name, response.status[2], response.status[3]));
+  endtask
+
+  // READ, WRITE and FLUSH answer found 0 and full 0. Each follows a command that answered found 1 or full 1,
+  // so a response left over from that command shows in STATUS.
+  task automatic answer_cleared_case();
+    key_t keys [$];
+    response_t response;
+    int bucket_a;
+    int bucket_b;
+    int spare;
+
+    bucket_a = spare_bucket();
+    bucket_b = spare_bucket();
+    spare = spare_bucket();
+    for (int i = 0; i < 13; i++) keys.push_back(model.key_for(6'd16, bucket_a, bucket_b));
+    for (int i = 0; i < 12; i++) h_insert(keys[i], 4'd7, 1'b0, response);
+
+    // WRITE after full and after found
+    h_insert(keys[12], 4'd7, 1'b0, response);
+    if (!response.status[3]) fail("answer cleared: INSERT into a full bucket pair did not report full");
+    h_write(0, spare, 0, '0, response);
+    answer_check("answer cleared: WRITE after an INSERT that reported full", response);
+    h_lookup(keys[0], response);
+    if (!response.status[2]) fail("answer cleared: LOOKUP of an inserted key did not report found");
+    h_write(1, spare, 5, '0, response);
+    answer_check("answer cleared: WRITE after a LOOKUP that reported found", response);
+
+    // READ after found
+    h_lookup(keys[1], response);
+    h_read(0, bucket_a, 0, response);
+    answer_check("answer cleared: READ after a LOOKUP that reported found", response);
+
+    // FLUSH after full and after found
+    h_insert(keys[12], 4'd7, 1'b0, response);
+    if (!response.status[3]) fail("answer cleared: second INSERT into a full bucket pair did not report full");
+    h_flush(4'd7, 1'b0, response);
+    answer_check("answer cleared: FLUSH after an INSERT that reported full", response);
+    h_insert(keys[0], 4'd7, 1'b0, response);
+    h_lookup(keys[0], response);
+    if (!response.status[2]) fail("answer cleared: LOOKUP of a key inserted after the flush did not report found");
+    h_flush(4'd7, 1'b0, response);
+    answer_check("answer cleared: FLUSH after a LOOKUP that reported found", response);
+    audit(keys);
+  endtask
+
   int host_bucket_next = 40;
 
   // Buckets 40 to 511 in turn, away from the small indexes the flush trials use
@@ -1591,6 +1639,10 @@
 
     step("case flush-way-5: static and other-port entries in way 5 of table A survive a flush");
     flush_way5_case();
+    h_counters_check();
+
+    step("case answer-cleared: READ, WRITE and FLUSH after commands that reported found or full");
+    answer_cleared_case();
     h_counters_check();
   endtask
 
