@@ -19,6 +19,7 @@ Commit e328294 (run signoff-mutants)          29                          18
 Commit 30a994a, hazards seed 3 for seed 7     29                          18
 Commit 2c4bced, expiry-write's bucket draw    29                          18
 Commit ca1db7e, RTL of cfcf9e0 and its case   29                          18
+Commit aa32e76, case answer-cleared           29                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
@@ -32,6 +33,8 @@ with the same coverage and the same three survivors, mutant 20 caught by run ``h
 beside its checkout. ``make mutants`` on commit ca1db7e (run mutants-c1, lock compared), whose RTL counts a frame's
 parity errors in one cycle and whose run ``parity`` adds case counters-whole-frame (``runs/counters_split.rst``),
 gave 29 and 18 with the same coverage and the same survivors. No mutant of the draw lies in the changed logic.
+``make mutants`` on commit aa32e76 (run mutants-d1, lock compared), whose model checks found and full of READ, WRITE
+and FLUSH and whose run ``host`` adds case answer-cleared (``runs/answer_cleared.rst``), gave the same figures.
 
 Survivors
 ---------

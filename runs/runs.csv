@@ -122,3 +122,8 @@ density-a5a,density,,,,,,,,,signoff_a5.rst,make density-a on signoff-a5's revisi
 release-b5,signoff,0.071,,0.069,,0,885313,52.78,,signoff_a5.rst,signoff run fdb_revb --release on signoff-a5's build in a clean checkout of 055266d beside the lock (cores 0 to 6): SIGNOFF PASS fdb_revb 31 passed; lock compared; record 20 of 20; drc 590 rules
 density-a5b,density,,,,,,,,,signoff_a5.rst,make density-b on signoff-a5's revision B GDS (e1346e60): unfilled; every metal under its global minimum; 0 windows or layers over a maximum
 ci-d1ef935,ci,,,,,,,,,signoff_a5.rst,clean checkout of d1ef935 as CI runs it on cores 0 to 7: 9 passed 0 failed; steps 930 s
+fault-d0,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on d91da83 with rtl/fdb_select.sv line 965 given && for || in a copy: seeds 1 to 3 of all 11 runs 33 of 33 pass (the fault survives)
+regress-d1,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76 (found and full of READ WRITE FLUSH checked; case answer-cleared): seeds 1 to 20 of all 11 runs 220 of 220 pass
+fault-d1,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76 with the line 965 fault in a copy: seeds 1 to 20 151 of 220; hazards host parity fail on all 20 and queue on 9; answer-cleared reports its four WRITE and FLUSH checks on every host seed
+regress-d2,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76: seeds 21 to 200 of all 11 runs 1980 of 1980 pass
+mutants-d1,bench,,,,,,,,,mutants.rst,make mutants on aa32e76 (case answer-cleared): bench 16 of 16; 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared

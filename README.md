@@ -58,6 +58,12 @@ Since release 1.1:
   on the release's bench (queue, 11 of seeds 1 to 200). It changes the bench only, and seeds 1 to 200 of every run
   then pass (`runs/regress_seeds.rst`).
 
+After release 1.2, commit aa32e76 changes the bench only. Its model expects found 0 and full 0 from every READ,
+WRITE and FLUSH, which it had left unchecked, and case answer-cleared (run `host`) issues each of them right after
+a command that reported found or full. A copy of the RTL that keeps the last answer through WRITE and FLUSH
+passed every run before and fails hazards, host and parity on seeds 1 to 20 after (`runs/answer_cleared.rst`). The
+RTL and the layout of release 1.2 are unchanged, and its sign-off runs used the bench before this commit.
+
 Earlier releases are recorded in `runs/signoff_a4.rst` (release 1.1), `runs/signoff_a3.rst` (release 1.0) and
 `runs/rebuild_r10.rst` (a rebuild of release 1.0 on this machine and on another).
 
@@ -124,6 +130,8 @@ Closed:
   timing excerpts (`make excerpts`).
 - The bench's hazards run with seed 3 (review row S-8) and a seed regression of every bench run, seeds 1 to 200
   passing on commit 2c4bced; mutant 20.
+- found and full of READ, WRITE and FLUSH, checked after every such command and by case answer-cleared
+  (`runs/answer_cleared.rst`).
 - The fix stage's congestion reports, whose file names the tool mishandled, are no longer asked for.
 - The first stage that differs between two machines (the fix stage) and its cause, the host's arithmetic
   (`runs/rebuild_r10.rst`).
@@ -140,6 +148,8 @@ Open:
 - An expiry formed between a learn's HSH and its SEL is not in that learn's held set, so with a bad-parity way
   whose age code is not 00 the learn could choose a way that a live expiry is about to clear. This is argued from
   the RTL, and no test covers it.
+- The bench of commit aa32e76 has run in `make mutants`, in the seed regression and in CI, and not in a full
+  sign-off. Release 1.2's sign-off runs used the bench of commit adc4420.
 - Three mutant survivors (`runs/mutants.rst`). Mutant 16 is proved harmless at the pending unit's ports by `make
   formal-mutants` but survives in sign-off's count. Mutant 94 is argued, not proved, since the unit's own outputs
   differ. Mutant 108 is argued, not proved, to change no output, since no frame or host command can take entry 18
