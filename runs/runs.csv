@@ -127,3 +127,4 @@ regress-d1,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76 (found
 fault-d1,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76 with the line 965 fault in a copy: seeds 1 to 20 151 of 220; hazards host parity fail on all 20 and queue on 9; answer-cleared reports its four WRITE and FLUSH checks on every host seed
 regress-d2,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76: seeds 21 to 200 of all 11 runs 1980 of 1980 pass
 mutants-d1,bench,,,,,,,,,mutants.rst,make mutants on aa32e76 (case answer-cleared): bench 16 of 16; 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared
+ci-2f5bfed,ci,,,,,,,,,answer_cleared.rst,clean checkout of 2f5bfed (bench of aa32e76) as CI runs it on cores 0 to 7: 9 passed 0 failed; steps 575 s
