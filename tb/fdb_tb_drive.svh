@@ -1072,6 +1072,44 @@
     reg_read(R_STATUS, status);
   endtask
 
+  // Response fields by command, from the interface (Commands). DATA is defined for every command but WRITE, INSERT,
+  // DELETE and FLUSH, and RESULT for every command but WRITE and FLUSH.
+  function automatic bit data_defined(int op);
+    return !(op inside {OP_WRITE, OP_INSERT, OP_DELETE, OP_FLUSH});
+  endfunction
+
+  function automatic bit result_defined(int op);
+    return !(op inside {OP_WRITE, OP_FLUSH});
+  endfunction
+
+  // The response fields that the interface fixes whatever the table holds, checked after every completed command:
+  // found only from INSERT, DELETE and LOOKUP; full only from INSERT; found, full and RESULT 0 after SETTINGS_WRITE,
+  // SETTINGS_READ, COUNTERS and the unused codes 0 and 10 to 15; DATA 0 after SETTINGS_WRITE, the unused codes and a
+  // LOOKUP that did not find its key; the bits of a SETTINGS_READ word that hold no setting 0; and RESULT of a READ
+  // of ways 0 to 5 the place read. have_data and have_result say which of DATA and RESULT were read.
+  function automatic void check_fixed_response(string name, int op, logic [15:0] status, bit have_data, word_t data,
+                                               bit have_result, logic [15:0] result, int t = 0, int b = 0,
+                                               int w = 0);
+    bit local_op;
+    bit no_data;
+    local_op = op inside {OP_SETTINGS_WRITE, OP_SETTINGS_READ, OP_COUNTERS} || op == 0 || op >= 10;
+    no_data = op == OP_SETTINGS_WRITE || op == 0 || op >= 10;
+    if (status[1] !== 1'b1) return;
+    if (!(op inside {OP_INSERT, OP_DELETE, OP_LOOKUP}) && status[2] !== 1'b0)
+      fail($sformatf("%s: found %b, expected 0", name, status[2]));
+    if (op != OP_INSERT && status[3] !== 1'b0)
+      fail($sformatf("%s: full %b, expected 0", name, status[3]));
+    if (have_result && local_op && result !== 16'h0000)
+      fail($sformatf("%s: RESULT %h, expected 0000", name, result));
+    if (have_result && op == OP_READ && w < 6 && result !== {3'b0, place_of(t, b, w)})
+      fail($sformatf("%s: RESULT %h of a READ of table %0d bucket %0d way %0d, expected %h", name, result, t, b, w,
+                     {3'b0, place_of(t, b, w)}));
+    if (have_data && (no_data || op == OP_LOOKUP && status[2] === 1'b0) && data !== '0)
+      fail($sformatf("%s: DATA %h, expected 0", name, data));
+    if (have_data && op == OP_SETTINGS_READ && (data[15:10] !== '0 || data[31:17] !== '0))
+      fail($sformatf("%s: SETTINGS_READ %h, bits 15:10 and 31:17 expected 0", name, data));
+  endfunction
+
   // Issue a command whose operands are written; poll for completion
   task automatic host_command(int op, output response_t response, input bit check = 1);
     logic [15:0] status;
@@ -1097,14 +1135,16 @@
       fail($sformatf("command %0d did not complete (STATUS %h)", op, status));
       return;
     end
-    if (op == OP_READ || op == OP_LOOKUP || op == OP_SETTINGS_READ || op == OP_COUNTERS) begin
+    if (data_defined(op)) begin
       for (int i = 0; i < 4; i++) begin
         reg_read(R_DATA0 + 8'(i), word);
         response.data[16*i +: 16] = word;
       end
     end
-    if (op == OP_READ || op == OP_LOOKUP || op == OP_INSERT || op == OP_DELETE) reg_read(R_RESULT, response.result);
+    if (result_defined(op)) reg_read(R_RESULT, response.result);
     response.ok = 1;
+    check_fixed_response($sformatf("command %0d", op), op, status, data_defined(op), response.data,
+                         result_defined(op), response.result, command_table, command_bucket, command_way);
     if (!check || !command_model) return;
     if (status[4] !== locked_expected)
       fail($sformatf("command %0d: STATUS.locked-write %b, expected %b", op, status[4], locked_expected));
@@ -1309,17 +1349,27 @@
   task automatic h_settings_check();
     response_t response;
     h_plain(OP_SETTINGS_READ, response);
+    settings_data_check(response);
+  endtask
+
+  // DATA of a SETTINGS_READ against the model's settings
+  function automatic void settings_data_check(response_t response);
     if (response.data[9:0] !== model.m_learn_en || response.data[16] !== model.m_age_enable)
       fail($sformatf("SETTINGS_READ %h: learn %h aging %b, expected %h %b", response.data, response.data[9:0],
                      response.data[16], model.m_learn_en, model.m_age_enable));
     if (response.data[63:32] !== 32'(model.m_age_period) && !(model.m_age_period < 8 && response.data[63:32] == 32'd8))
       fail($sformatf("SETTINGS_READ period %0d, expected %0d", response.data[63:32], model.m_age_period));
-  endtask
+  endfunction
 
   task automatic h_counters_check();
     response_t response;
     model.m_purge_all(cyc);
     h_plain(OP_COUNTERS, response);
+    counters_data_check(response);
+  endtask
+
+  // DATA of a COUNTERS response against the model's counts, with the model purged before the command
+  function automatic void counters_data_check(response_t response);
     $display("  counters: learns %0d moves %0d expiries %0d parity %0d (model %0d %0d >=%0d %0d%s)",
              response.data[15:0], response.data[31:16], response.data[47:32], response.data[63:48],
              model.m_cnt_learn & 16'hFFFF, model.m_cnt_move & 16'hFFFF, model.m_cnt_expired & 16'hFFFF,
@@ -1336,7 +1386,7 @@
       fail($sformatf("COUNTERS expiries %0d, at least %0d expected", response.data[47:32], model.m_cnt_expired));
     if (model.m_parity_exact && response.data[63:48] !== 16'(model.m_cnt_parity))
       fail($sformatf("COUNTERS parity %0d, expected %0d", response.data[63:48], 16'(model.m_cnt_parity)));
-  endtask
+  endfunction
 
   // Compare one bucket with the model
   task automatic check_bucket(int t, int b);

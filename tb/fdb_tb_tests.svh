@@ -249,6 +249,7 @@
     end
     if (!value[1] || value[0]) fail("flush did not complete");
     if (!value[4]) fail("STATUS.locked-write cleared before the next command");
+    check_fixed_response("FLUSH with a locked write", OP_FLUSH, value, 0, '0, 0, '0);
     h_lookup(s1, response);
     h_lookup(x2, response);
     h_counters_check();
@@ -601,6 +602,7 @@
         if (!status[0] && status[1]) break;
       end
       if (status[0] || !status[1]) fail("flush in flight at a core reset never completed");
+      check_fixed_response("FLUSH repeated after a core reset", OP_FLUSH, status, 0, '0, 0, '0);
       command_model = 1;
       wait_init();
     end
@@ -1443,6 +1445,74 @@
     audit(keys);
   endtask
 
+  // SETTINGS_WRITE, SETTINGS_READ, COUNTERS and the unused codes 0 and 10 to 15 answer found 0, full 0 and RESULT 0,
+  // and SETTINGS_WRITE and the unused codes DATA 0. Each of them follows a LOOKUP that answered found 1, an INSERT
+  // that answered full 1 and a READ whose RESULT names table B, way 5 and a bucket other than 0, so a response left
+  // over from that command shows in STATUS, RESULT or DATA.
+  task automatic answer_zero_check(string name, response_t response, bit data_zero);
+    if (response.status[2] || response.status[3] || response.result !== 16'h0000)
+      fail($sformatf("%s: found %b full %b RESULT %h, expected 0, 0 and 0000", name, response.status[2],
+                     response.status[3], response.result));
+    if (data_zero && response.data !== '0)
+      fail($sformatf("%s: DATA %h, expected 0", name, response.data));
+  endtask
+
+  task automatic answer_zero_run(int op, string after);
+    response_t response;
+    string name;
+    case (op)
+      OP_SETTINGS_WRITE: name = "SETTINGS_WRITE";
+      OP_SETTINGS_READ: name = "SETTINGS_READ";
+      OP_COUNTERS: name = "COUNTERS";
+      default: name = $sformatf("code %0d", op);
+    endcase
+    case (op)
+      OP_SETTINGS_WRITE: h_settings(model.m_learn_en, model.m_age_enable, model.m_age_period, response);
+      OP_SETTINGS_READ: begin
+        h_plain(OP_SETTINGS_READ, response);
+        settings_data_check(response);
+      end
+      OP_COUNTERS: begin
+        model.m_purge_all(cyc);
+        h_plain(OP_COUNTERS, response);
+        counters_data_check(response);
+      end
+      default: h_plain(op, response);
+    endcase
+    answer_zero_check($sformatf("answer zero: %s after %s", name, after), response,
+                      op == OP_SETTINGS_WRITE || op == 0 || op >= 10);
+  endtask
+
+  task automatic answer_zero_case();
+    key_t keys [$];
+    response_t response;
+    int ops [$];
+    int bucket_a;
+    int bucket_b;
+
+    do bucket_a = spare_bucket(); while (bucket_a == 0);
+    do bucket_b = spare_bucket(); while (bucket_b == 0);
+    for (int i = 0; i < 13; i++) keys.push_back(model.key_for(6'd17, bucket_a, bucket_b));
+    for (int i = 0; i < 12; i++) h_insert(keys[i], 4'd7, 1'b0, response);
+    ops = '{OP_SETTINGS_WRITE, OP_SETTINGS_READ, OP_COUNTERS, 0, 10, 11, 12, 13, 14, 15};
+    foreach (ops[i]) begin
+      h_lookup(keys[i], response);
+      if (!response.status[2] || response.result === 16'h0000)
+        fail($sformatf("answer zero: LOOKUP of an inserted key answered found %b RESULT %h", response.status[2],
+                       response.result));
+      answer_zero_run(ops[i], "a LOOKUP that reported found");
+      h_insert(keys[12], 4'd7, 1'b0, response);
+      if (!response.status[3]) fail("answer zero: INSERT into a full bucket pair did not report full");
+      answer_zero_run(ops[i], "an INSERT that reported full");
+      h_read(1, bucket_b, 5, response);
+      if (response.status[2] || response.status[3] || response.result[8:0] === 9'h000)
+        fail($sformatf("answer zero: READ answered found %b full %b RESULT %h", response.status[2],
+                       response.status[3], response.result));
+      answer_zero_run(ops[i], "a READ whose RESULT is not 0");
+    end
+    audit(keys);
+  endtask
+
   int host_bucket_next = 40;
 
   // Buckets 40 to 511 in turn, away from the small indexes the flush trials use
@@ -1643,6 +1713,10 @@
 
     step("case answer-cleared: READ, WRITE and FLUSH after commands that reported found or full");
     answer_cleared_case();
+    h_counters_check();
+
+    step("case answer-zero: settings, counters and unused codes after found, full or a RESULT other than 0");
+    answer_zero_case();
     h_counters_check();
   endtask
 
@@ -2925,6 +2999,7 @@
       if (!status[0] && status[1]) break;
     end
     if (status[0] || !status[1]) fail("flush in flight at a core reset never completed");
+    check_fixed_response("FLUSH repeated after a core reset", OP_FLUSH, status, 0, '0, 0, '0);
     command_model = 1;
     key = port0[0];
     write_key(key);
@@ -2943,6 +3018,12 @@
       if (!status[0] && status[1]) break;
     end
     if (status[0] || !status[1] || status[2]) fail($sformatf("lookup repeated after a core reset: STATUS %h", status));
+    data = '0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(R_DATA0 + 8'(i), value);
+      data[16*i +: 16] = value;
+    end
+    check_fixed_response("LOOKUP repeated after a core reset", OP_LOOKUP, status, 1, data, 0, '0);
     command_model = 1;
 
     step("case model-ring-reset-during-request: ring reset while the init walk holds an insert request");
@@ -3024,6 +3105,9 @@
         reg_read(R_DATA0 + 8'(i), value);
         data[16*i +: 16] = value;
       end
+      reg_read(R_RESULT, value);
+      check_fixed_response($sformatf("settings read cut by a core reset after %0d cycles", delay), OP_SETTINGS_READ,
+                           status, 1, data, 1, value);
       // the node must stay idle once it has taken the response
       for (int polls = 0; polls < 8; polls++) begin
         read_status(status);
