@@ -20,6 +20,7 @@ Commit 30a994a, hazards seed 3 for seed 7     29                          18
 Commit 2c4bced, expiry-write's bucket draw    29                          18
 Commit ca1db7e, RTL of cfcf9e0 and its case   29                          18
 Commit aa32e76, case answer-cleared           29                          18
+Commit 3084a97, case answer-zero              29                          18
 ============================================  ==========================  ==========================
 
 Line coverage 99.65% and branch coverage 98.59% in the CI run of commit 3329317, and the same (99.651% and
@@ -35,6 +36,9 @@ parity errors in one cycle and whose run ``parity`` adds case counters-whole-fra
 gave 29 and 18 with the same coverage and the same survivors. No mutant of the draw lies in the changed logic.
 ``make mutants`` on commit aa32e76 (run mutants-d1, lock compared), whose model checks found and full of READ, WRITE
 and FLUSH and whose run ``host`` adds case answer-cleared (``runs/answer_cleared.rst``), gave the same figures.
+``make mutants`` on commit 3084a97 (run mutants-e1, lock compared), whose bench compares every response field that
+the interface fixes after every command and whose run ``host`` adds case answer-zero (``runs/answer_zero.rst``),
+gave the same figures.
 
 Survivors
 ---------

@@ -128,3 +128,9 @@ fault-d1,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76 with the
 regress-d2,bench,,,,,,,,,answer_cleared.rst,scripts/regress.py on aa32e76: seeds 21 to 200 of all 11 runs 1980 of 1980 pass
 mutants-d1,bench,,,,,,,,,mutants.rst,make mutants on aa32e76 (case answer-cleared): bench 16 of 16; 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared
 ci-2f5bfed,ci,,,,,,,,,answer_cleared.rst,clean checkout of 2f5bfed (bench of aa32e76) as CI runs it on cores 0 to 7: 9 passed 0 failed; steps 575 s
+fault-e0,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 400623a with rtl/fdb_host_cdc.sv line 340 or 341 or 343 loading hdone_found or hdone_full or hdone_bucket in a copy: seeds 1 to 3 of all 11 runs 33 of 33 pass for each (the faults survive)
+regress-e1,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 3084a97 (every response field the interface fixes compared; case answer-zero): seeds 1 to 20 of all 11 runs 220 of 220 pass
+regress-e2,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 3084a97: seeds 21 to 200 of all 11 runs 1978 of 1980 pass; hazards fails seeds 28 and 186 in case deep-queue-reset (bench model leaves out the FLUSH before the core reset)
+fault-e1,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 3084a97 with each of the three faults in a copy: seeds 1 to 20; found 121 of 220; full 200 of 220 (host fails on all 20); bucket 60 of 220; answer-zero reports its checks on every host seed
+faults-e2,bench,,,,,,,,,answer_zero.rst,scripts/regress.py seeds 1 to 3 on 400623a and 3084a97 with four more one-line faults: LOOKUP miss DATA 33 and 12 of 33; READ way 15 and 12; SETTINGS_READ spare bit 33 and 15; default local word 33 and 12
+mutants-e1,bench,,,,,,,,,mutants.rst,make mutants on 3084a97 (case answer-zero): bench 16 of 16; 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared

@@ -58,11 +58,8 @@ Since release 1.1:
   on the release's bench (queue, 11 of seeds 1 to 200). It changes the bench only, and seeds 1 to 200 of every run
   then pass (`runs/regress_seeds.rst`).
 
-After release 1.2, commit aa32e76 changes the bench only. Its model expects found 0 and full 0 from every READ,
-WRITE and FLUSH, which it had left unchecked, and case answer-cleared (run `host`) issues each of them right after
-a command that reported found or full. A copy of the RTL that keeps the last answer through WRITE and FLUSH
-passed every run before and fails hazards, host and parity on seeds 1 to 20 after (`runs/answer_cleared.rst`). The
-RTL and the layout of release 1.2 are unchanged, and its sign-off runs used the bench before this commit.
+After release 1.2 only the bench has changed (commits aa32e76 and 3084a97, below under Closed and open). The RTL and
+the layout are those of release 1.2.
 
 Earlier releases are recorded in `runs/signoff_a4.rst` (release 1.1), `runs/signoff_a3.rst` (release 1.0) and
 `runs/rebuild_r10.rst` (a rebuild of release 1.0 on this machine and on another).
@@ -130,8 +127,11 @@ Closed:
   timing excerpts (`make excerpts`).
 - The bench's hazards run with seed 3 (review row S-8) and a seed regression of every bench run, seeds 1 to 200
   passing on commit 2c4bced; mutant 20.
-- found and full of READ, WRITE and FLUSH, checked after every such command and by case answer-cleared
-  (`runs/answer_cleared.rst`).
+- The response of every command: each field that the *FDB interface* (Commands) fixes whatever the table holds is
+  compared after every completed command of every run, and the fields that follow from the table wherever the
+  model knows them. Cases answer-cleared and answer-zero (run `host`) issue READ, WRITE, FLUSH, SETTINGS_WRITE,
+  SETTINGS_READ, COUNTERS and the unused codes right after commands that reported found, full or a RESULT other
+  than 0 (`runs/answer_cleared.rst`, `runs/answer_zero.rst`, which lists the fields left uncompared).
 - The fix stage's congestion reports, whose file names the tool mishandled, are no longer asked for.
 - The first stage that differs between two machines (the fix stage) and its cause, the host's arithmetic
   (`runs/rebuild_r10.rst`).
@@ -148,8 +148,13 @@ Open:
 - An expiry formed between a learn's HSH and its SEL is not in that learn's held set, so with a bad-parity way
   whose age code is not 00 the learn could choose a way that a live expiry is about to clear. This is argued from
   the RTL, and no test covers it.
-- The bench of commit aa32e76 has run in `make mutants`, in the seed regression and in CI, and not in a full
+- The bench of commit 3084a97 has run in `make mutants`, in the seed regression and in CI, and not in a full
   sign-off. Release 1.2's sign-off runs used the bench of commit adc4420.
+- On the bench of commit 3084a97, run `hazards` fails on seeds 28 and 186 (1,978 of 1,980 simulations of seeds 21
+  to 200 pass; seeds 1 to 20 all pass). Case deep-queue-reset's model leaves out the FLUSH of port 4 that runs
+  before its core reset, so a station that moves to port 4 as that FLUSH reaches its bucket is cleared, as the
+  interface allows, where the model expects it. The fault is the bench's and is not mended
+  (`runs/answer_zero.rst`).
 - Three mutant survivors (`runs/mutants.rst`). Mutant 16 is proved harmless at the pending unit's ports by `make
   formal-mutants` but survives in sign-off's count. Mutant 94 is argued, not proved, since the unit's own outputs
   differ. Mutant 108 is argued, not proved, to change no output, since no frame or host command can take entry 18
