@@ -134,3 +134,4 @@ regress-e2,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 3084a97: seeds 21
 fault-e1,bench,,,,,,,,,answer_zero.rst,scripts/regress.py on 3084a97 with each of the three faults in a copy: seeds 1 to 20; found 121 of 220; full 200 of 220 (host fails on all 20); bucket 60 of 220; answer-zero reports its checks on every host seed
 faults-e2,bench,,,,,,,,,answer_zero.rst,scripts/regress.py seeds 1 to 3 on 400623a and 3084a97 with four more one-line faults: LOOKUP miss DATA 33 and 12 of 33; READ way 15 and 12; SETTINGS_READ spare bit 33 and 15; default local word 33 and 12
 mutants-e1,bench,,,,,,,,,mutants.rst,make mutants on 3084a97 (case answer-zero): bench 16 of 16; 29 of 30 and 18 of 20; survivors 16 94 108; lines 99.651% branches 98.594%; lock compared
+ci-95d6d33,ci,,,,,,,,,answer_zero.rst,clean checkout of 95d6d33 (bench of 3084a97) as CI runs it on cores 0 to 7: 9 passed 0 failed; steps 580 s
