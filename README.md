@@ -199,10 +199,11 @@ imagemagick", then "CI install PASS"), and the run ended "9 passed, 0 failed" in
 ec62796, whose bench holds the fix of case expiry-write, ran the same way on cores 8 to 11 and ended "9 passed, 0
 failed" in 691 s. A clean checkout of commit adc4420, whose RTL, bench and flow scripts are those of the main
 branch, ran the same way on cores 12 to 14 beside the closing run and ended "9 passed, 0 failed", its steps taking
-1,158 s. A clean checkout of commit d1ef935, after the closing run's records, ran the same way on cores 0 to 7
-and ended "9 passed, 0 failed", its steps taking 930 s. A clean checkout of commit 2f5bfed, with the bench of
-commit aa32e76, ran the same way on cores 0 to 7 and ended "9 passed, 0 failed", its steps taking 575 s. A clean checkout of commit 95d6d33, with the bench of commit
-3084a97, ran the same way on cores 0 to 7 and ended "9 passed, 0 failed", its steps taking 580 s.
+1,158 s. A clean checkout of commit d1ef935, after the closing run's records, ran the same way on cores 0 to 7 and
+ended "9 passed, 0 failed", its steps taking 930 s. A clean checkout of commit 2f5bfed, with the bench of commit
+aa32e76, ran the same way on cores 0 to 7 and ended "9 passed, 0 failed", its steps taking 575 s. A clean checkout
+of commit 95d6d33, with the bench of commit 3084a97, ran the same way on cores 0 to 7 and ended "9 passed, 0
+failed", its steps taking 580 s.
 
 | Target | Does |
 |---|---|
